@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by reviewers who had no part in it. Each finding
+below was shown with a failing case worked through the plan, and the plan was changed before the RTL was written. A
+second review of the plan later added four cases (R2-1 to R2-4). Bench runs are named by their plusarg; the
+testbench and its runs are described in the verification notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Clip 20000, stage 1 threshold 16000, a clipped run of five samples: after rounding, samples 1 and 3 of the
+       flat run qualify as local maxima and the true maximum does not. Two slots are held for 512 cycles and the
+       peak is cancelled about 3550 too deep.
+     - Stage 1 finds the local maximum on the squared magnitude before the clip, carried from the clip. Threshold and
+       error use the clipped sample.
+     - runs ``workload`` (10 MHz carriers, clip 1.5 dB above stage 1, every allocation and output checked against
+       the model) and ``clip_order`` (the five-sample run gives exactly one allocation)
+   * - DR-2
+     - medium
+     - Isolated peak (17321, 10000), threshold 16000, gain 1: the ideal result rounds to (13857, 8000), whose
+       magnitude is above the threshold, so about half of all cancelled peaks count as regrowth and stage 2
+       reallocates them.
+     - The error aims at T' = T - 2. The table under-estimates 1/|x|, which only deepens the cancellation.
+     - run ``isolated``: regrowth counters and stage 2 allocations read zero
+   * - DR-3
+     - medium
+     - Stage 1 is disabled just after a generator starts and a new pulse is written at once. The first writes land
+       while the generator still reads the table, are acknowledged and dropped.
+     - A table access while the stage is disabled waits, with reg_ack low, until the stage is idle (at most 528
+       cycles). While enabled it is refused with a sticky error bit. An idle bit per stage.
+     - runs ``table_access`` (disable after a peak, load at once, idle bit while draining) and ``registers``
+       (refused access, error bit)
+   * - DR-4
+     - medium
+     - The plan put port 1 on the north and upper east edges, but 7 of the 9 read-address pins of the 512x32 macro
+       (7 of 8 on the 256x32) sit on the lower east edge and the south edge's east end. Lane 1's addresses would
+       run round the macro.
+     - Pin sides taken from the LEF. Every macro has routing access at both ends and both long edges, and each
+       address register sits beside its pins.
+     - floorplan check in CI (orientation, channels at both ends) and the global-route overflow map of the first
+       full-size run
+   * - DR-5
+     - medium
+     - If G = 3 placed 100,000 cells, the rule "G nearest to 86,000 cells" picked G = 2, with eight SRAMs where the
+       requirements have ten.
+     - G stays at 3, the only value with ten SRAMs. The planned cell figure is corrected if the count is far off.
+       G goes lower only past the sign-off capacity.
+     - first synthesis cell-count record in runs/
+   * - DR-6
+     - high
+     - After a core reset the delay lines are read for up to 286 cycles before they are written again. Stale words
+       reach stage 2 with valid low, the detector ignored valid, every slot fills with large errors, and in a
+       four-state simulation the busy state goes unknown.
+     - Every stage output is zero while its delayed valid is low, and no detector qualifies an invalid sample. An
+       invalid sample counts as zero magnitude everywhere.
+     - run ``reset_core`` (core reset in mid-traffic, valid data from the first cycle after it); gate-level runs
+       from random and all-ones starts; the four-state reset simulation
+   * - DR-7
+     - high
+     - core_rst_n falls while reg_ack is high during a read: the core side clears but reg_ack, reset only by
+       reg_rst_n, stays high or rises after the core is in reset. With reg_rst_n alone, a request already in the
+       core's synchronizer is still performed after the port was reset.
+     - Both halves of the handshake are reset by either reset, each released through its own domain's
+       synchronizer. The minimum reset length (40 ns) covers both synchronizers.
+     - runs ``reset_core``, ``reset_reg`` and ``reset_both`` (each reset in every reg_clk cycle of a read and of a
+       write, and an access right after each reset)
+   * - DR-8
+     - medium
+     - One isolated peak: when its slot frees, the clock gate stops the generator with its last product in its
+       pipeline, and the sum subtracts it from every later sample. Never-clocked generators hold random values after
+       reset.
+     - Each generator's output is masked by its delayed busy bit at the generator sum.
+     - run ``isolated`` (peaks, then 2000 quiet cycles, every output compared); gate-level runs from random starts
+   * - DR-9
+     - medium
+     - Lane 0 idles for 300 cycles with in_phase held, then streams with a peak at its tenth sample: the slot has
+       already advanced to tap 247 and the peak is not cancelled. An odd-length gap shifts every pulse across it.
+     - in_phase alternates in every cycle, valid or not. A break zeroes that sample, is counted with a sticky bit,
+       and the sequence restarts from that phase.
+     - run ``phase`` (phase held in a gap, an odd gap before a peak, counter and sticky bit)
+   * - DR-10
+     - high
+     - With generators taking about 60% of the cells, the stacked table columns left 0.24 mm2 for cells and the
+       column middles started at about 69%, above what routes on met1 to met4.
+     - Macros in a ring with logic inside and in bands. A region budget from the first synthesis, no region above
+       about 60% at the start, and a register hop after each table read so the multipliers can move to free rows.
+     - region utilization report after global placement; global-route overflow of the first full-size run
+   * - DR-11
+     - medium
+     - Two columns per stage took 2326 of 2550 um, leaving 84 um for the strips, the capture channel and two macro
+       interfaces. The halo area was also left out.
+     - Row width budgeted as 2 x 683 + 2 x 480 + 4 x 40 + 80 = 2566 um, halos counted.
+     - floorplan script's width and area sums, checked in CI; global-route overflow at the channels
+   * - R2-1
+     - high
+     - A threshold write from 0x3FFF to 0x4000 during traffic, and reg_rst_n alone falls just before a core_clk edge.
+       If the core side's handshake flags were cleared asynchronously, the write strobe could fall inside the setup
+       window of the threshold bits and leave 0x0000.
+     - reg_rst_n reaches the core side only through a two-flop synchronizer, as a synchronous clear. An access due
+       before the clear is performed whole, a later one is dropped whole. The holding registers are not reset.
+     - run ``reset_reg`` (reg_rst_n in each reg_clk cycle of a threshold write, register read back)
+   * - R2-2
+     - medium
+     - The requester keeps reg_req high while core_rst_n alone is pulsed. With no rule, the access either hangs or
+       is performed, and with a pulsed reg_ack a second write could take the old acknowledge.
+     - A four-phase handshake: reg_ack is a level held until reg_req falls. A reg_req still high after either reset
+       starts a new access, which is performed and acknowledged.
+     - runs ``reset_core``, ``reset_reg`` and ``reset_both`` (requests held across resets)
+   * - R2-3
+     - medium
+     - Clip threshold 20000, stage 1 threshold 22000, a peak of 30000 clipped to 20000. If the magnitude before the
+       clip were also compared with the threshold, the peak would qualify, and subtracting its error would raise the
+       sample to 21999 and add a whole pulse to its neighbours.
+     - Stage 1 compares the clipped sample's own magnitude with its threshold and uses the magnitude before the clip
+       only against its neighbours.
+     - run ``clip_order`` (no allocation for that peak)
+   * - R2-4
+     - medium
+     - The SRAMs have a typical Liberty view only, and a 10% derate does not cover the slow corner: cells slow down
+       about 1.7 times or more from typical to ss, 100 C, and a read has only half a cycle.
+     - The macros' typical delays and checks are scaled in the constraints by the kit cells' measured slow-to-typical
+       delay ratio, on top of the 5% OCV, and every read path is closed with that margin. Figures stay marked as
+       estimates.
+     - slow-corner timing of the read paths with the scaled derate, in the constraints and the timing reports

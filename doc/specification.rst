@@ -1,0 +1,320 @@
+Calcite-CFR specification
+=========================
+
+Calcite-CFR is the transmit crest factor reduction block of the macro radio unit. It takes two lanes of complex
+samples, each lane carrying two antennas interleaved, clips each sample to a magnitude threshold and then removes
+the remaining peaks in two pulse-cancellation stages. It also passes the observation receiver's capture bus from
+the south edge to the north edge. The block is implemented on sky130 (sky130_fd_sc_hd and the sky130 SRAM macros)
+and taken to GDS. The same RTL, with the IHP SG13G2 kit wrappers, is synthesized as the reference.
+
+The ports, the register map and the behaviour under reset are given in the interface notes (Calcite-CFR interface).
+This document gives the data path, its numerics and timing, the floorplan and the clocking.
+
+Overview
+--------
+
+Each lane moves one complex sample per cycle of ``core_clk`` (107.52 MHz). The two antennas of a lane alternate
+cycle by cycle, so each antenna runs at 53.76 MSPS. There is no back-pressure and no stall. A cycle with
+``in_valid`` low carries a zero sample, so every register, delay line and generator advances in every cycle and the
+latency is fixed.
+
+.. code-block:: text
+
+   in_ --> input reg --> phase check --> clip --> stage 1 --> stage 2 --> output reg --> out_
+                                                    |            |
+                                                 3 tables     3 tables
+                                                 2 delay      2 delay
+                                                   lines        lines
+
+   cap_in_ --> reg --> reg --> reg --> cap_out_
+
+Each cancellation stage contains, per lane, a peak detector, a one-cycle generator allocator, a peak error unit,
+three pulse generators, a generator sum, a delay line, a subtractor and a regrowth check. The three pulse-table
+copies of a stage are shared by the two lanes: copy g serves generator g of lane 0 on its port 0 and generator g of
+lane 1 on its port 1.
+
+The size parameter ``GENERATORS`` (G, generators per lane and stage) is 3. The RTL accepts 1 to 4. G = 3 gives the
+ten SRAMs of the requirements: four delay lines and six pulse tables.
+
+Sample format
+-------------
+
+A lane's 32-bit word holds I in bits 31..16 and Q in bits 15..0, each a 16-bit two's complement integer. Lane L
+occupies bits 32L+31..32L of ``in_data`` and ``out_data``. The phase bit of a lane names the antenna within the lane,
+so antenna number a = 2L + phase.
+
+Thresholds are magnitudes in the same LSB as I and Q (16-bit unsigned). Every comparison is made on squared
+magnitudes, ``m = I*I + Q*Q`` (32-bit unsigned, at most 2^31), against ``T*T`` (32-bit unsigned).
+
+Timing convention
+-----------------
+
+Every figure below counts ``core_clk`` rising edges. A sample of lane L is *captured* at edge n when it is on
+``in_data`` in the cycle that ends at edge n. The position of a register is the edge, relative to n, at which it
+holds sample n.
+
+A register value is *sampled at edge e* when the data path uses the value that the register holds just before
+edge e. A register written at edge w is therefore seen by uses sampled at edge w+1 and later.
+
+.. list-table:: Sample positions (relative to the capture edge n)
+   :header-rows: 1
+
+   * - position
+     - register
+   * - n
+     - input register at the west pins
+   * - n+1
+     - phase check
+   * - n+14
+     - clip output, stage 1 input
+   * - n+298
+     - stage 1 output, stage 2 input
+   * - n+582
+     - stage 2 output
+   * - n+583
+     - output register at the east pins
+
+A sample captured at edge n is on ``out_data`` in the cycle that starts at edge n+583. Counted as cycles between
+the cycle in which a sample is on ``in_data`` and the cycle in which its result is on ``out_data``, the latency is
+584 cycles, within the 600 of the requirements. The capture bus is on ``cap_out_`` three cycles after it was on
+``cap_in_``.
+
+Input register and phase check
+------------------------------
+
+The input register holds ``in_data``, ``in_valid`` and ``in_phase`` of both lanes. At n+1 each lane checks the
+phase:
+
+- In the first cycle after the core domain leaves reset, the lane takes the phase as it comes.
+- In every later cycle the expected phase is the inverse of the previous cycle's phase, valid or not.
+- A cycle whose phase differs from the expected one is a phase error. Its sample is zeroed and its valid cleared,
+  the lane's phase error counter counts it and the lane's sticky phase error bit is set, both at edge n+1. The
+  antenna sequence restarts from that cycle's phase, so the next expected phase is its inverse.
+- A cycle with ``in_valid`` low has its sample zeroed here, whatever ``in_data`` holds.
+
+From the phase check on, every sample travels with its valid and phase bits. A sample whose valid bit is low is
+treated as zero everywhere: its squared magnitude is 0, no detector qualifies it, and every stage output and
+``out_data`` are zero while the valid bit is low. ``out_phase`` is zero while ``out_valid`` is low.
+
+Reciprocal square root
+----------------------
+
+The clip and both peak error units need 1/|x| = 1/sqrt(m). It is computed from a table in logic, the same in every
+unit. For m >= 1:
+
+- z is the number of leading zeros of m as a 32-bit word, and s = z rounded down to an even number (0 to 30).
+- The normalized word is ``mn = (m << s) mod 2**32``. Its index ``idx = mn >> 24`` lies in 64..255.
+- ``R = ROM[idx]`` with ``ROM[i] = isqrt(2**38 // (i + 1))``, a 16-bit value between 32768 (i = 255) and 65029
+  (i = 64).
+- Then ``R * 2**(s/2 - 31)`` approximates 1/sqrt(m) from below. The table takes the upper end of each index
+  interval, so the estimate is never larger than the true value and at most 0.78% below it.
+
+A product ``T * R`` with a 16-bit threshold T therefore gives ``floor(2**16 * T / sqrt(m))`` (within the table's
+error) as ``(T * R) >> (15 - s/2)``.
+
+Clip
+----
+
+The clip takes the phase-checked sample x at n+1 and gives its output at n+14. It samples ``CLIP_EN`` and
+``CLIP_THRESHOLD`` (Tc) once, at edge n+2, and uses those values for every step of that sample.
+
+- ``m_pre = xI*xI + xQ*xQ`` (0 for an invalid sample).
+- If ``CLIP_EN`` is set and ``m_pre > Tc*Tc``, the sample is scaled by the gain
+  ``g = (Tc * R) >> (15 - s/2)``, with R and s from m_pre. g is below 65536 because the table never overestimates.
+  Each of I and Q becomes ``(x * g + 2**15) >> 16`` (arithmetic shift, so rounding is half up). The result always
+  fits 16 bits, so no saturation is needed.
+- Otherwise the sample passes unchanged.
+
+The clip output carries ``m_pre`` to stage 1 alongside the clipped sample.
+
+Cancellation stage
+------------------
+
+The two stages are the same unit, with their own registers. Positions here are relative to s0, the edge at which the
+stage input register holds sample n (s0 = n+14 for stage 1, n+298 for stage 2). The stage output for sample n is at
+s0+284.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+The stage samples its threshold T and gain G once for sample n, at edge s0+1, and uses them for the detection and the
+peak error of that sample. With ``m`` the squared magnitude of the stage input sample (0 when invalid) and
+``m_local`` the value used for the local maximum, sample n of a lane is a peak when all of these hold:
+
+- its valid bit is set;
+- ``m[n] > T*T``;
+- ``m_local[n] > m_local[n-2]`` and ``m_local[n] >= m_local[n+2]``, where n-2 and n+2 are the samples of the same
+  lane two cycles before and after (the neighbouring samples of the same antenna while the phase alternates).
+
+For stage 2, ``m_local`` is m. For stage 1 it is ``m_pre`` from the clip, because a clipped run is flat and would give
+several false local maxima (design review DR-1). The threshold comparison always uses the clipped sample's own m, so
+a sample that the clip has brought under stage 1's threshold is never cancelled, whatever its magnitude before the
+clip.
+
+The strict comparison on the left and the non-strict one on the right give exactly one peak on a plateau of two equal
+samples.
+
+Generator allocation
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane of a stage owns G generators, and each generator has one slot for each antenna of the lane. The allocation
+edge of sample n is A = s0+8. At A the allocator samples the stage enable (``STAGEs_EN``), and for a peak of antenna
+a (the sample's phase):
+
+- if the stage is enabled and a slot of antenna a is free, the free slot of the lowest generator number is taken and
+  the lane's allocation counter counts one;
+- if the stage is enabled and every slot of antenna a is busy, the peak is dropped and the lane's drop counter counts
+  one;
+- if the stage is disabled, nothing happens.
+
+A slot taken at edge A is busy for the allocations at edges A+1 to A+511 and free again at A+512. A peak of the same
+antenna 256 samples later can therefore use it again. Qualification, pick and busy update happen in one cycle, so
+that the next peak of the antenna sees the result.
+
+Peak error
+~~~~~~~~~~
+
+For a peak x (the stage input sample) with squared magnitude m, the error is
+
+.. code-block:: text
+
+   T'  = T - 2 if T >= 2, else 0
+   f   = (T' * R) >> (15 - s/2)          R, s from m; f < 65536
+   q   = 65536 - f                       17 bits
+   k   = (q * G) >> 15                   G is Q1.15 unsigned, 0x8000 = 1.0
+   eI  = sat16((xI * k + 2**15) >> 16)   and eQ alike
+
+so that ``x - e`` has the magnitude T' when G is 1.0, apart from the table's error, which always makes the error
+larger. T' keeps a margin of two LSB below T: the pulse's main tap is 0x7FFF rather than 1.0, and the generator output
+and the subtraction each round, which together can raise the result by up to about 1.5 LSB. An isolated cancelled
+peak therefore leaves at or below T (design review DR-2). ``sat16`` limits to -32768..32767.
+
+Pulse generators
+~~~~~~~~~~~~~~~~
+
+A slot taken for the peak at sample n reads the 256 taps of the stage's pulse table in order, tap k meeting the
+stage input sample n - 256 + 2k of the same lane, which is sample n - 128 + k of the same antenna. The main tap is
+therefore tap 128. Each tap is a complex Q1.15 value h (hI in bits 31..16 and hQ in bits 15..0 of the table word),
+and the slot's contribution is
+
+.. code-block:: text
+
+   cI = hI*eI - hQ*eQ          cQ = hI*eQ + hQ*eI
+   contribution = sat16((c + 2**14) >> 15)        for each of I and Q
+
+Generators run open-loop. Once started, a slot goes through all 256 taps, whatever the enable, threshold or gain
+do later. Each generator's output is masked by its own delayed busy bit at the generator sum, so an idle or gated
+generator adds exactly zero (design review DR-8).
+
+Subtraction
+~~~~~~~~~~~
+
+For each stage input sample y of a lane, delayed to meet the generators, the stage output is
+``sat16(y - S)`` for each of I and Q, where S is the sum of the contributions of every slot that meets y. The output
+is zero, with its valid bit low, when y's valid bit is low.
+
+Regrowth check
+~~~~~~~~~~~~~~
+
+The stage output sample at edge o (o = s0+284) is checked against the stage threshold sampled at edge o+1. If it is
+valid and its squared magnitude is above T*T, the regrowth counter of its antenna counts one at edge o+6.
+
+Idle status and pulse-table access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage is idle at edge e when no allocation of that stage happened at any edge from e-527 to e-1 (and at reset).
+This covers the generators' last table reads, which end well before A+528.
+
+Pulse-table accesses from the register port take effect only while the stage is disabled and idle, so they never
+meet a generator read. The interface notes give the rules.
+
+Delay lines
+~~~~~~~~~~~
+
+Each lane of a stage has a 512x32 SRAM used as a circular delay line. It is written on port 0 and read on port 1 in
+every cycle, at a fixed distance of about 270 words, so that the stage latency is exactly 284 cycles. The SRAM holds
+only I and Q; the valid and phase bits travel in flip-flops beside it. Delay lines are not cleared by reset, which is
+why every output is qualified by its delayed valid bit (design review DR-6).
+
+Capture pipe
+------------
+
+The 130-bit capture bus (``cap_in_data``, ``cap_in_valid``, ``cap_in_frame``) passes through three registers on
+``core_clk``, placed near the south edge, at mid height and near the north edge. ``cap_out_`` in the cycle that
+starts at edge n+2 holds what ``cap_in_`` held in the cycle that ended at edge n. The valid and frame bits are reset
+with the core domain, the data bits are not.
+
+Pipelining
+----------
+
+At the slow corner (ss, 1.60 V, 100 C) a full adder takes about 1.2 ns, and the period is 9.30 ns less 0.28 ns of
+uncertainty and the 5% derates. Multipliers and squarers are therefore pipelined by hand in the RTL, with a 16x16
+product over two or three registers and a complex product over four, and synthesis does no retiming.
+
+Every read of a pulse table or delay line goes straight into a register at the macro's pins, since the sky130
+macros give read data after the falling edge and leave half a cycle. Each generator's table read has one more
+register hop before its multiplier, so the multipliers can be placed where the floorplan has room.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - count
+     - sky130 macro
+     - port use
+   * - delay line
+     - 4 (lane x stage)
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 683 x 417 um
+     - port 0 write, port 1 read
+   * - pulse table
+     - 2G = 6
+     - sky130_sram_1kbyte_1rw1r_32x256_8, 480 x 398 um
+     - port 0: lane 0 generator and table access; port 1: lane 1 generator
+
+Both ports of every macro are clocked by ``core_clk``. The mapping to the IHP reference macros is in the kit mapping
+notes. The SRAM Liberty is typical only, so every SRAM timing figure is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what it clocks
+   * - core_clk
+     - 9.3006 ns (107.52 MHz)
+     - everything but the register port's handshake side
+   * - reg_clk
+     - 20 ns (50 MHz), asynchronous to core_clk
+     - the register port's handshake side
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, the reset synchronizers are
+bypassed and every flip-flop is in one of nine scan chains. Chains 0 to 7 hold the ``core_clk`` flip-flops and chain
+8 the ``reg_clk`` ones. No chain mixes the clocks or ends on a synchronizer's first stage.
+
+Clock gates (a kit cell behind a wrapper, with its test enable on ``scan_en``) stop the generators while their slots
+are free, the counters while nothing counts and the register file between writes.
+
+Floorplan
+---------
+
+The block is implemented flat as one level. The outline is a 3:2 rectangle whose row area gives 56% utilization at
+the first synthesis. Data flows west to east, stage 1 in the west half and stage 2 in the east half.
+
+- South row, in R0, west to east: the lane 0 delay line of stage 1, stage 1 table copy 0, stage 2 table copy 0, the
+  lane 0 delay line of stage 2. Port 0 faces a south band of cells, port 1 the centre.
+- North row, in MX, the same order for lane 1 and table copies 1.
+- Table copy 2 of stage 1 on the west side and of stage 2 on the east side, between the rows.
+- Channels of about 40 um between the macros of a row for the address pins at their ends, and one of about 80 um
+  near the middle of each row for the capture bus, whose three registers sit near the south edge, at mid height and
+  near the north edge.
+- ``in_`` pins on the west edge, ``out_`` pins on the east edge, the register port at the north edge's west end and
+  the test pins at the south edge's west end.
+
+Power comes in on met5 straps across the whole block, fed at their west and east ends, with met4 straps over the
+cells and met1 rails. Signals route on met1 to met4.
