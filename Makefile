@@ -1,0 +1,131 @@
+BUILD = build
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+SIGNOFF = signoff
+STAMP = $(PYTHON) scripts/stamp.py
+
+# On a workstation build/ is a link into a cache. A fresh checkout has none, so it gets a plain folder.
+$(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
+
+include tools/tools.mk
+TOOL_COMMANDS += $(SIGNOFF) $(PYTHON)
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all bench bench-ihp synth synth-ihp floorplan place early signoff-ci check-floorplan check-tools equiv \
+    equiv-ihp ci signoff clean FORCE
+all: synth synth-ihp
+
+# DESIGN FILES
+# json_get FILE, KEY[.KEY]: a value of the design JSON, lists joined by blanks.
+json_get = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import functools, json, sys; \
+    step = lambda value, key: value.get(key) if isinstance(value, dict) else [item[key] for item in value or []]; \
+    value = functools.reduce(step, sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+    print(" ".join(map(str, value)) if isinstance(value, list) else "" if value is None else value)' $(1) $(2)))
+
+# design_files NAME: the sources, clocks and bench of designs/NAME.json
+define design_files
+$(1)_JSON := designs/$(1).json
+$(1)_TOP := $$(call json_get,designs/$(1).json,top)
+$(1)_FILES := $$(call json_get,designs/$(1).json,files)
+$(1)_INC := $$(call json_get,designs/$(1).json,inc)
+$(1)_CLOCKS := $$(call json_get,designs/$(1).json,clocks.port)
+$(1)_BENCH_FILES := $$(call json_get,designs/$(1).json,bench.files)
+$(1)_BENCH_DATA := $$(call json_get,designs/$(1).json,bench.data)
+endef
+
+# KIT VIEWS
+# The sky130 SRAM views limit address and mask pins to 0.04 ns, which no cell meets. The flow reads a run-time copy
+# without that limit, and the SDC sets one in its place.
+SKY130_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SKY130_SRAM_LIBS = $(foreach macro,$(SKY130_SRAMS),$(BUILD)/kit/$(macro)_TT_1p8V_25C.lib)
+IHP_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+$(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+
+# DESIGNS
+$(eval $(call design_files,cfr))
+cfr_KIT = sky130
+cfr_SDC = constraints/cfr_func.sdc
+cfr_MACRO_LIBS = $(SKY130_SRAM_LIBS)
+cfr_SIM_MODELS = $(wildcard rtl/kit/sky130/model/*.v)
+
+$(eval $(call design_files,cfr_ihp))
+cfr_ihp_KIT = ihp
+cfr_ihp_SDC = constraints/cfr_func.sdc
+cfr_ihp_MACRO_LIBS = $(IHP_SRAM_LIBS)
+cfr_ihp_SIM_MODELS = $(wildcard rtl/kit/ihp/model/*.v)
+
+# LAYOUT
+# flow/layout.mk gives floorplan, place and check-floorplan. It may set EARLY_INPUT (the placed design),
+# cfr_EQUIV_NETLIST (the flow's last netlist), CI_LAYOUT and SIGNOFF_LAYOUT.
+NETLIST = $(BUILD)/cfr/synth/$(cfr_TOP).v
+SDC = $(cfr_SDC)
+MACRO_LIBS = $(cfr_MACRO_LIBS)
+BUILD_DIR = $(BUILD)/cfr/pnr
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+floorplan place check-floorplan:
+	@echo "$@: flow/layout.mk is missing, so there is no layout rule" >&2; exit 1
+endif
+EARLY_INPUT ?= $(NETLIST)
+cfr_EQUIV_NETLIST ?= $(NETLIST)
+cfr_ihp_EQUIV_NETLIST ?= $(BUILD)/cfr_ihp/synth/$(cfr_ihp_TOP).v
+CI_LAYOUT ?= place check-floorplan
+SIGNOFF_LAYOUT ?= place
+
+# STAGES
+$(eval $(call synthesis_rules,cfr))
+$(eval $(call synthesis_rules,cfr_ihp))
+$(eval $(call equivalence_rules,cfr))
+$(eval $(call equivalence_rules,cfr_ihp))
+$(eval $(call bench_rules,cfr))
+$(eval $(call bench_rules,cfr_ihp))
+
+synth: $(NETLIST)
+synth-ihp: $(BUILD)/cfr_ihp/synth/$(cfr_ihp_TOP).v
+equiv: $(BUILD)/cfr/equiv/passed
+equiv-ihp: $(BUILD)/cfr_ihp/equiv/passed
+bench: $(BUILD)/cfr/bench/passed
+bench-ihp: $(BUILD)/cfr_ihp/bench/passed
+
+# SIGN-OFF
+SIGNOFF_CI_CHECKS = lock,design,bench
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/cfr.toml --early $(EARLY_INPUT)
+
+signoff-ci:
+	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS)
+
+signoff: $(SIGNOFF_LAYOUT) synth-ihp
+	$(SIGNOFF) run signoff/cfr.toml
+	$(SIGNOFF) run signoff/cfr_ihp.toml --only design,bench,size,gatesim
+
+# CI
+# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them.
+CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@: > $(BUILD)/ci/results.txt
+	@for step in $(CI_STEPS); do \
+	    started=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=PASS; \
+	    else result=FAIL; tail -30 $(BUILD)/ci/$$step.log; fi; \
+	    echo "$$result $$step $$(( $$(date +%s) - started )) s" | tee -a $(BUILD)/ci/results.txt; \
+	done
+	@passed=$$(grep -c '^PASS' $(BUILD)/ci/results.txt); failed=$$(grep -c '^FAIL' $(BUILD)/ci/results.txt); \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,33 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/cfr/settings.tcl
+set stage_input $::env(BUILD_DIR)/gplace.odb
+source $flow_dir/lib/setup.tcl
+source $flow_dir/lib/report.tcl
+
+# TIMING-DRIVEN PLACEMENT
+# Starts from the first placement, so that the chains stitched on it stay short.
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# REPAIR
+# Ports get a buffer each, ties one cell per load, and slew, load and fanout are repaired. scan_en reaches every
+# flop, so this is also what builds its buffer tree.
+estimate_parasitics -placement
+buffer_ports
+repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/LO]
+repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/HI]
+repair_design
+
+# DETAILED PLACEMENT
+# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on both sides.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# RESULT
+report_row_utilization $block place
+report_port_tree $block place $scan_enable
+report_stage_timing place $::env(BUILD_DIR)/reports/place_timing.rpt
+write_db $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def
+puts "place: [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,99 @@
+# SETUP
+set design cfr
+set signal_layers met1-met4
+set clock_layers met3-met4
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# The constraints hold test_mode and scan_en low unless told otherwise. Left free, shift paths get repaired too.
+set sdc_variables {CFR_SCAN_FREE 1}
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# MACROS
+# Flattened names keep these markers whatever the separator and generate-block names become.
+set delay_line_pattern {stage\D*([12]).*lane\D*([01]).*delay}
+set table_pattern {stage\D*([12]).*table\D*([0-2])}
+set macro_halo 10.0
+
+# FLOORPLAN
+set site_name unithd
+# Utilization is the standard-cell area with taps over the row area, after the scan swap and before repair.
+set target_utilization 0.56
+set utilization_tolerance 0.015
+set aspect_ratio 1.5                     ;# core width over height
+# Zero sizes the core from the netlist. At RTL freeze the outline is pinned here, in microns.
+set core_width_fixed 0.0
+set core_height_fixed 0.0
+
+# Die margins are whole sites and rows, so that rows and tracks keep the die's grid.
+set die_margin_sites 12
+set die_margin_rows 2
+
+# The ring: bands of cells outside each macro row, channels between the macros of a row. A band keeps 50 um of
+# rows inside the halos for the port 0 registers of its row. A 40 um channel leaves 20 um of rows between the
+# halos for the address registers at the macro ends. The capture bus crosses each row in the middle channel,
+# where its 130 wires take about 40 um of met2 and met4 tracks and the table address pins on both sides the rest.
+set band_height 60.0
+set address_channel 40.0
+set capture_channel 80.0
+
+# Global routing cells on this kit are 15 met2 pitches (6.9 um). SRAM rows whose top edge sits 0.8 um above a
+# cell boundary routed here; 2.5 and 3.6 um above it, far into the cell, overflowed. On the 2.72 um row grid a
+# top edge 0.2 to 1.4 um above a boundary comes within a few rows of any nominal place, so bands stay near size.
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.6
+
+# Rows in R0 and MX. Each side table keeps port 0 data facing south to lane 0 and port 1 data facing north to
+# lane 1; mirrored east to west on the east side, both have their port 1 address end facing the centre.
+set west_table_orient R0
+set east_table_orient MY
+
+# PINS
+set pin_layer_horizontal met3            ;# west and east edges
+set pin_layer_vertical met2              ;# south and north edges
+set pin_pitch_tracks 2
+set pin_corner_keepout 20.0              ;# reg_ and scan_ pins start this far from the corner
+
+# POWER
+# Cells and SRAMs share one supply pair.
+set power_net VPWR
+set ground_net VGND
+set power_pins {^(VPWR|VPB|vccd1)$}
+set ground_pins {^(VGND|VNB|vssd1)$}
+set macro_cells {sky130_sram_.*}
+set rail_layer met1
+set rail_width 0.48
+set strap_layer met4                     ;# in the cell areas
+set strap_width 1.6
+set strap_pitch 27.14
+set strap_offset 13.57
+# The top straps span the block and are fed only at their west and east ends, so their width sets most of the
+# drop across it.
+set top_strap_layer met5
+set top_strap_width 3.2
+set top_strap_pitch 27.2
+set top_strap_offset 13.6
+set feed_inset 2.0                       ;# feed points this far inside each strap end
+
+# TAPS
+# The kit keeps every cell within 15 um of a tap along both wells. A tap every 28 um in a row, offset by 14 um in
+# the next, meets that in full rows and in the cut rows beside the macros.
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set tap_pitch_rows 2                     ;# taps repeat every 2 x tap_distance in one row
+
+# SCAN
+set scan_enable scan_en
+set scan_test_mode test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_gate sky130_fd_sc_hd__and2_1
+set scan_chains {core_clk 8 reg_clk 1}    ;# clock and chain count, in chain order
+set scan_first_stage_pattern {u_meta$}
+
+# PLACE
+set place_density 0.60                   ;# global placement spreads cells to this density at most
+set region_limit 0.60                    ;# region budget at the first placement
+# Soft blockages at the mouths of the channels between macros, for when global routing overflows there. Off:
+# on a trial netlist the overflow lay inside the channels, and blockages at their mouths did not lower it.
+set channel_mouth_blockage 0
+set channel_mouth_depth 20.0

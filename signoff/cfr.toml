@@ -1,0 +1,51 @@
+include = "signoff/cfr.limits.toml"
+design = "designs/cfr.json"
+
+[files]
+synth = "build/cfr/synth/cfr.v"
+def = "build/cfr/pnr/final.def"
+gds = "build/cfr/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The functional SDC gives the test ports a quarter of each clock, since stitched chains reach the scan flops'
+# scan inputs, whose check no case analysis removes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/cfr/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["rtl/kit/sky130/model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/cfr/pnr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["rtl/kit/sky130/model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# The SRAM views limit their address and mask pins to 0.04 ns, which no cell of the kit meets. The SDC sets the
+# views' own default of 0.5 ns in its place.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "0.04 ns limit of the SRAM views, met by no kit cell; held to the SDC's 0.5 ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
