@@ -23,8 +23,7 @@ module cfr_reset_sync (
     .Q       (hold)
   );
 
-  // A kit mux, so that synthesis keeps the bypass as one cell for the scan
-  // constraints to name
+  // A kit mux, so that synthesis keeps the bypass as one named cell
   sg13g2_mux2_1 u_bypass (
     .A0 (hold),
     .A1 (rst_n_in),
