@@ -9,6 +9,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
 
 include tools/tools.mk
+include model/cases.mk
 TOOL_COMMANDS += $(SIGNOFF) $(PYTHON)
 
 .DEFAULT_GOAL := all

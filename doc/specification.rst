@@ -157,11 +157,13 @@ samples.
 Generator allocation
 ~~~~~~~~~~~~~~~~~~~~
 
-Each lane of a stage owns G generators, and each generator has one slot for each antenna of the lane. The allocation
+Each lane of a stage owns G generators, and each generator has one slot for each antenna of the lane. A slot is
+bound to the cycle parity on which it reads its taps, which is its antenna's parity while the phase alternates. After
+a phase break the running slots keep their parity, so a pulse in flight keeps meeting samples two cycles apart. The allocation
 edge of sample n is A = s0+8. At A the allocator samples the stage enable (``STAGEs_EN``), and for a peak of antenna
 a (the sample's phase):
 
-- if the stage is enabled and a slot of antenna a is free, the free slot of the lowest generator number is taken and
+- if the stage is enabled and a slot of antenna a (of the sample's cycle parity) is free, the free slot of the lowest generator number is taken and
   the lane's allocation counter counts one;
 - if the stage is enabled and every slot of antenna a is busy, the peak is dropped and the lane's drop counter counts
   one;
@@ -178,16 +180,18 @@ For a peak x (the stage input sample) with squared magnitude m, the error is
 
 .. code-block:: text
 
-   T'  = T - 2 if T >= 2, else 0
+   T'  = T - 3 if T >= 3, else 0
    f   = (T' * R) >> (15 - s/2)          R, s from m; f < 65536
    q   = 65536 - f                       17 bits
    k   = (q * G) >> 15                   G is Q1.15 unsigned, 0x8000 = 1.0
    eI  = sat16((xI * k + 2**15) >> 16)   and eQ alike
 
 so that ``x - e`` has the magnitude T' when G is 1.0, apart from the table's error, which always makes the error
-larger. T' keeps a margin of two LSB below T: the pulse's main tap is 0x7FFF rather than 1.0, and the generator output
-and the subtraction each round, which together can raise the result by up to about 1.5 LSB. An isolated cancelled
-peak therefore leaves at or below T (design review DR-2). ``sat16`` limits to -32768..32767.
+larger. T' keeps a margin of three LSB below T. The pulse's main tap is 0x7FFF rather than 1.0, and the generator
+output and the subtraction each round, which together can raise the magnitude of the result by up to 2.12 LSB (one
+LSB of rounding in each component once both error components exceed 16384). The model showed two LSB to be enough
+for every peak up to three times its threshold, and three for every input, so an isolated cancelled peak leaves at or
+below T (design review DR-2). ``sat16`` limits to -32768..32767.
 
 Pulse generators
 ~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ def rsqrt_vector(m, rom):
     return rom[normalized >> 24], shift >> 1
 
 
-def residual_vector(i, q, threshold, rom, margin=2, gain=0x8000, main_tap=0x7FFF):
+def residual_vector(i, q, threshold, rom, margin=3, gain=0x8000, main_tap=0x7FFF):
     m = i * i + q * q
     root, half_shift = rsqrt_vector(m, rom)
     target = np.maximum(threshold - margin, 0)
@@ -118,7 +118,7 @@ def check_clip(rom, samples=2_000_000, seed=7):
 
 
 # ISOLATED PEAK RESIDUAL
-def check_residual(rom, margin=2, peaks=20_000_000, seed=11):
+def check_residual(rom, margin=3, peaks=20_000_000, seed=11):
     """An isolated peak up to three times the threshold, gain 1.0, main tap 0x7FFF, must leave at or below T."""
     rng = np.random.default_rng(seed)
     failures = 0

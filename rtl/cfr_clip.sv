@@ -13,7 +13,8 @@ module cfr_clip (
   output logic [31:0]   magnitude_out
 );
 
-  // Names ending in _at[k] hold sample n at edge n+k. The input is at n+1 and the output at n+14.
+  // A name ending in _at with a number k (sample_at[4], magnitude_at7) holds sample n at edge n+k. The input is
+  // at n+1 and the output at n+14.
 
   // VALID AND PHASE
   logic valid_at [2:13];

@@ -10,7 +10,8 @@ module cfr_peak_error (
 
   localparam int LATENCY = 10;
 
-  // Names ending in _at[k] hold the value for the sample that was on the inputs k cycles earlier.
+  // A name ending in _at with a number k (sample_at[7], root_at2) holds the value for the sample that was on the
+  // inputs k cycles earlier.
 
   // RECIPROCAL MAGNITUDE AND TARGET
   logic [15:0] root_at2;
@@ -26,9 +27,9 @@ module cfr_peak_error (
     .half_shift(half_at2)
   );
 
-  // The target keeps two LSB below the threshold for the rounding of the pulse and the subtraction.
+  // The target keeps three LSB below the threshold for the rounding of the pulse and the subtraction.
   always_ff @(posedge clk) begin
-    target_at[1] <= (threshold >= 16'd2) ? threshold - 16'd2 : 16'd0;
+    target_at[1] <= (threshold >= 16'd3) ? threshold - 16'd3 : 16'd0;
     target_at[2] <= target_at[1];
   end
 

@@ -12,8 +12,8 @@ module cfr_square_sum #(
   // SQUARE ROWS
 
   // Row i of a square holds x[i] at 2i and the cross terms x[i]*x[j] (i < j) at i+j+1. For a signed value the
-  // cross terms with the sign bit are negative and sit inverted at i+16, which adds -(2**31 - 2**16) per square,
-  // and x[15] alone sits at 30. Rows i and i+9 do not overlap and share one row.
+  // cross terms with the sign bit x[15] are negative and sit inverted at i+16, which adds -(2**31 - 2**16) per
+  // square to the sum, and x[15] itself sits at 30. Rows i and i+9 do not overlap and share one row.
   localparam int SINGLE_ROWS = SIGNED ? 15 : 16;
   localparam int TERM_ROWS = 9;
   localparam int ROWS = TERMS * TERM_ROWS;
@@ -25,8 +25,8 @@ module cfr_square_sum #(
     return (term % 2 == 0) ? term * TERM_ROWS + row : term * TERM_ROWS + TERM_ROWS - 1 - row;
   endfunction
 
-  function automatic logic [32-1:0] single_row_bits(input int i);
-    logic [32-1:0] bits;
+  function automatic logic [31:0] single_row_bits(input int i);
+    logic [31:0] bits;
     bits = '0;
     if (i < SINGLE_ROWS) begin
       bits[2*i] = 1'b1;
@@ -42,7 +42,7 @@ module cfr_square_sum #(
 
   function automatic logic [ROWS*32-1:0] row_bits();
     logic [ROWS*32-1:0] bits;
-    logic [32-1:0] word;
+    logic [31:0] word;
     for (int t = 0; t < TERMS; t++) begin
       for (int r = 0; r < TERM_ROWS; r++) begin
         word = single_row_bits(r) | single_row_bits(r + 9);
@@ -59,25 +59,34 @@ module cfr_square_sum #(
 
   for (genvar t = 0; t < TERMS; t++) begin : gen_term
     logic [15:0] x;
-    logic [32-1:0] single [18];
+    logic [31:0] single [18];
 
     assign x = value[16*t+:16];
 
     for (genvar i = 0; i < 18; i++) begin : gen_single
       if (i < SINGLE_ROWS) begin : gen_bits
-        logic [SINGLE_ROWS-1:0] cross_terms;
+        logic [31:0] cross_word;
+        logic [31:0] sign_word;
 
-        assign cross_terms = ({SINGLE_ROWS{x[i]}} & x[SINGLE_ROWS-1:0]) >> (i + 1);
+        if (i < SINGLE_ROWS - 1) begin : gen_cross
+          logic [SINGLE_ROWS-2-i:0] cross_terms;
+
+          assign cross_terms = {(SINGLE_ROWS - 1 - i){x[i]}} & x[SINGLE_ROWS-1:i+1];
+          assign cross_word = 32'(cross_terms) << (2 * i + 2);
+        end else begin : gen_no_cross
+          assign cross_word = '0;
+        end
 
         if (SIGNED) begin : gen_signed
           logic sign_term;
 
           assign sign_term = ~(x[i] & x[15]);
-          assign single[i] = (32'(x[i]) << (2 * i)) | (32'(cross_terms) << (2 * i + 2))
-                           | (32'(sign_term) << (i + 16));
+          assign sign_word = 32'(sign_term) << (i + 16);
         end else begin : gen_unsigned
-          assign single[i] = (32'(x[i]) << (2 * i)) | (32'(cross_terms) << (2 * i + 2));
+          assign sign_word = '0;
         end
+
+        assign single[i] = (32'(x[i]) << (2 * i)) | cross_word | sign_word;
       end else begin : gen_empty
         assign single[i] = '0;
       end
