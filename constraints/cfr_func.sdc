@@ -7,11 +7,11 @@ set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODE
-# Functional mode holds the test controls low. The layout flow sets CFR_SCAN_FREE to leave them free, so that one
-# mode also repairs hold on the shift paths.
+# test_mode is low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan_en low. The layout flow sets CFR_SCAN_FREE to leave it free, so that one mode also
+# repairs hold on the shift paths.
 if {![info exists ::env(CFR_SCAN_FREE)]} {
-    # test_mode is low in functional operation
-    set_case_analysis 0 [get_ports test_mode]
     # scan_en is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -69,8 +69,6 @@ set_output_delay {*}$reg_edge -min 0.0 [get_ports {scan_out[8]}]
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max $core_test $test_controls
 set_input_delay {*}$core_edge -min 0.0 $test_controls
-set_input_delay {*}$reg_edge -max $reg_test -add_delay $test_controls
-set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
 
 # CROSSINGS
 # Register port requests cross into core_clk through a two-flop synchronizer that qualifies the held address and
