@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(CFR_SCAN_FREE)]} {
     # scan_en is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Layout only: scan_en is static in both sign-off modes, and shift times its paths at 40 ns, so its setup paths
+    # at the functional period would only draw buffers.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # KIT, DERATES AND PORT LOADS
@@ -76,6 +80,11 @@ set_input_delay {*}$core_edge -min 0.0 $test_controls
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $core_period
 # Hold has no meaning on a synchronized crossing, and the bound above stays.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The holding registers change only when an access is accepted, at the reg_clk edge that also raises the request
+# flag, and the core side uses them from the second core_clk edge after it first samples that flag. Their paths
+# therefore get two core_clk periods.
+set_max_delay -ignore_clock_latency -from [get_cells {u_registers.u_port.hold_*}] -to [get_clocks core_clk] \
+    [expr {2 * $core_period}]
 # Responses cross back into reg_clk the same way, bounded to one reg_clk period.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $reg_period
 # Hold has no meaning on a synchronized crossing, and the bound above stays.

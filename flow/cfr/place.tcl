@@ -17,6 +17,10 @@ repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/LO]
 repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/HI]
 repair_design
 
+# TIMING REPAIR
+# Setup at the slow corner with ideal clocks. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # DETAILED PLACEMENT
 # conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on both sides.
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -93,6 +93,7 @@ set scan_first_stage_pattern {u_meta$}
 # PLACE
 set place_density 0.60                   ;# global placement spreads cells to this density at most
 set region_limit 0.60                    ;# region budget at the first placement
+set place_setup_margin 0.0               ;# setup slack that repair aims for before the clock tree
 # Soft blockages at the mouths of the channels between macros, for when global routing overflows there. Off:
 # on a trial netlist the overflow lay inside the channels, and blockages at their mouths did not lower it.
 set channel_mouth_blockage 0
