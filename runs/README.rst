@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size block (G = 3, ten SRAMs). Timing is the functional mode at the slow
+corner (ss, 1.60 V, 100 C) with ideal clocks and placement parasitics unless the stage says otherwise, with 0.28 ns of
+setup uncertainty and 5% OCV. Cell area counts standard cells without fill and taps. A record of each run that decided
+something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (mm2)
+     - record
+   * - 001
+     - a5ede68
+     - synthesis
+     - -0.60 (estimate)
+     -
+     -
+     -
+     -
+     - 90,338
+     - 1.06
+     - :doc:`001-first-synthesis`
+   * - 002
+     - a5ede68
+     - placement
+     - -2.34
+     - -203.4
+     - 0.27
+     -
+     -
+     -
+     - 1.42
+     - :doc:`002-first-placement`
+   * - 003
+     - 35ebb11
+     - placement
+     - +0.28
+     - 0.0
+     - 0.27
+     -
+     -
+     -
+     - 1.18
+     - :doc:`002-first-placement`
