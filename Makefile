@@ -71,6 +71,7 @@ MACRO_LIBS = $(cfr_MACRO_LIBS)
 BUILD_DIR = $(BUILD)/cfr/pnr
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include scripts/checks.mk
 else
 floorplan place check-floorplan:
 	@echo "$@: flow/layout.mk is missing, so there is no layout rule" >&2; exit 1
@@ -106,13 +107,13 @@ signoff-ci:
 	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS)
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS)
 
-signoff: $(SIGNOFF_LAYOUT) synth-ihp
+signoff: $(SIGNOFF_LAYOUT) synth-ihp checks
 	$(SIGNOFF) run signoff/cfr.toml
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only design,bench,size,gatesim
 
 # CI
 # Every step runs, also after a failure, and its log stays in build/ci. The last line counts them.
-CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv
+CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks
 
 ci:
 	@mkdir -p $(BUILD)/ci
