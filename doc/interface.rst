@@ -359,5 +359,6 @@ Test ports
 
 ``test_mode`` and ``scan_en`` are low in functional operation. In the ``shift`` mode both are high, both clocks run at
 25 MHz, the reset synchronizers are bypassed, the clock gates are open and the nine scan chains shift from
-``scan_in`` to ``scan_out``. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``reg_clk``. ``scan_out`` is low while
+``scan_in`` to ``scan_out``. Both resets must be held high through the shift, since with the synchronizers bypassed
+either would clear its flip-flops at once. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``reg_clk``. ``scan_out`` is low while
 ``test_mode`` is low.
