@@ -10,6 +10,7 @@
     "rtl/cfr_sum_tree.sv",
     "rtl/cfr_square_sum.sv",
     "rtl/cfr_magnitude.sv",
+    "rtl/cfr_booth_recode.sv",
     "rtl/cfr_product_sum.sv",
     "rtl/cfr_rsqrt.sv",
     "rtl/cfr_clip.sv",
@@ -20,7 +21,6 @@
     "rtl/cfr_register_port.sv",
     "rtl/cfr_registers.sv",
     "rtl/cfr_delay.sv",
-    "rtl/cfr_multiplier.sv",
     "rtl/cfr_allocator.sv",
     "rtl/cfr_generator_sum.sv",
     "rtl/cfr_peak_detector.sv",

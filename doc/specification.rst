@@ -236,7 +236,7 @@ Delay lines
 ~~~~~~~~~~~
 
 Each lane of a stage has a 512x32 SRAM used as a circular delay line. It is written on port 0 and read on port 1 in
-every cycle, at a fixed distance of about 270 words, so that the stage latency is exactly 284 cycles. The SRAM holds
+every cycle, at a fixed distance of 279 words, so that the stage latency is exactly 284 cycles. The SRAM holds
 only I and Q; the valid and phase bits travel in flip-flops beside it. Delay lines are not cleared by reset, which is
 why every output is qualified by its delayed valid bit (design review DR-6).
 

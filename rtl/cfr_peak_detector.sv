@@ -7,9 +7,9 @@ module cfr_peak_detector #(
   input  logic [31:0] sample,
   input  logic [31:0] local_magnitude,
   input  logic        valid_delayed,       // valid three cycles after sample
-  input  logic [31:0] threshold_square,    // one cycle after valid_delayed
+  input  logic [31:0] threshold_square,    // aligned with valid_delayed
   output logic [31:0] magnitude,
-  output logic        peak
+  output logic        peak                 // seven cycles after sample, from registers
 );
 
   // SQUARED MAGNITUDE
@@ -23,10 +23,7 @@ module cfr_peak_detector #(
   );
 
   // An invalid sample counts as zero, also as a neighbour.
-  logic [31:0] own_magnitude;
   logic [31:0] compared;
-
-  assign own_magnitude = valid_delayed ? magnitude : 32'd0;
 
   if (USE_LOCAL_MAGNITUDE) begin : gen_local
     logic [31:0] local_delayed;
@@ -44,41 +41,55 @@ module cfr_peak_detector #(
 
     assign compared = valid_delayed ? local_delayed : 32'd0;
   end else begin : gen_own
-    assign compared = own_magnitude;
+    assign compared = valid_delayed ? magnitude : 32'd0;
   end
-
-  // NEIGHBOUR COMPARISON
-  // The previous sample of the antenna is two registers behind, the next one arrives two cycles later.
 
   logic [31:0] compared_1;
   logic [31:0] compared_2;
-  logic [31:0] own_magnitude_1;
 
   always_ff @(posedge clk) begin
     compared_1 <= compared;
     compared_2 <= compared_1;
-    own_magnitude_1 <= own_magnitude;
   end
 
-  logic above;
-  logic rising_1;
-  logic rising_2;
-  logic peak_found;
+  // COMPARISONS
+  // Each 32-bit comparison takes two cycles, halves first. A sample rises above the previous one of its
+  // antenna, two registers behind, and it is a maximum when the next one of its antenna does not rise above
+  // it in turn, which is known two cycles after its own rise.
+  logic       above_high_greater;
+  logic       above_high_equal;
+  logic       above_low_greater;
+  logic       above_valid;
+  logic       rising_high_greater;
+  logic       rising_high_equal;
+  logic       rising_low_greater;
+  logic [2:0] above;                       // two to four cycles after valid_delayed
+  logic [2:0] rising;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above <= 1'b0;
-      rising_1 <= 1'b0;
-      rising_2 <= 1'b0;
-      peak_found <= 1'b0;
-      peak <= 1'b0;
+      above_high_greater <= 1'b0;
+      above_high_equal <= 1'b0;
+      above_low_greater <= 1'b0;
+      above_valid <= 1'b0;
+      rising_high_greater <= 1'b0;
+      rising_high_equal <= 1'b0;
+      rising_low_greater <= 1'b0;
+      above <= '0;
+      rising <= '0;
     end else begin
-      above <= own_magnitude_1 > threshold_square;
-      rising_1 <= compared > compared_2;
-      rising_2 <= rising_1;
-      peak_found <= above & rising_2 & (compared_2 >= compared);
-      peak <= peak_found;
+      above_high_greater <= magnitude[31:16] > threshold_square[31:16];
+      above_high_equal <= magnitude[31:16] == threshold_square[31:16];
+      above_low_greater <= magnitude[15:0] > threshold_square[15:0];
+      above_valid <= valid_delayed;
+      rising_high_greater <= compared[31:16] > compared_2[31:16];
+      rising_high_equal <= compared[31:16] == compared_2[31:16];
+      rising_low_greater <= compared[15:0] > compared_2[15:0];
+      above <= {above[1:0], above_valid & (above_high_greater | (above_high_equal & above_low_greater))};
+      rising <= {rising[1:0], rising_high_greater | (rising_high_equal & rising_low_greater)};
     end
   end
+
+  assign peak = above[2] & rising[2] & ~rising[0];
 
 endmodule

@@ -8,27 +8,32 @@ module cfr_product_sum #(
   parameter int SUM_WIDTH = A_WIDTH + B_WIDTH,
   parameter logic [SUM_WIDTH-1:0] ADDEND = '0,
   parameter int DROP = 0,                                            // low bits left out of the result
+  parameter logic [TERMS-1:0] NEGATE = '0,                           // terms that are subtracted
+  parameter bit B_DIGITS = 1'b0,                                     // b comes as digits of cfr_booth_recode
+  parameter int FIRST_LEVELS = 3,                                    // carry-save levels after the Booth select
+  parameter int MIDDLE_LEVELS = 2,
   parameter int LATENCY = 2
 ) (
   input  logic                          clk,
   input  logic [TERMS*A_WIDTH-1:0]      a,
-  input  logic [TERMS*B_WIDTH-1:0]      b,
+  input  logic [TERMS*(B_DIGITS ? 3 * ((B_WIDTH + (B_SIGNED ? 1 : 2)) / 2) : B_WIDTH)-1:0] b,   // digits take 3 bits
   output logic [SUM_WIDTH-DROP-1:0]     sum
 );
 
   // OPERAND ROLES
 
-  // The operand that needs fewer Booth digits is recoded, the other one is the multiplicand.
-  localparam bit RECODE_A = (A_WIDTH + (A_SIGNED ? 0 : 1)) < (B_WIDTH + (B_SIGNED ? 0 : 1));
+  // The operand that needs fewer Booth digits is recoded, the other one is the multiplicand. Digits that come in
+  // ready are those of b.
+  localparam bit RECODE_A = !B_DIGITS && (A_WIDTH + (A_SIGNED ? 0 : 1)) < (B_WIDTH + (B_SIGNED ? 0 : 1));
   localparam int M_WIDTH = RECODE_A ? B_WIDTH : A_WIDTH;
   localparam bit M_SIGNED = RECODE_A ? B_SIGNED : A_SIGNED;
   localparam int R_WIDTH = RECODE_A ? A_WIDTH : B_WIDTH;
   localparam bit R_SIGNED = RECODE_A ? A_SIGNED : B_SIGNED;
 
   localparam int PP_WIDTH = M_WIDTH + (M_SIGNED ? 1 : 2);            // holds twice the multiplicand
-  localparam int R_DIGITS = (R_WIDTH + (R_SIGNED ? 0 : 1) + 1) / 2;
-  localparam int DIGITS = (R_DIGITS > 2) ? R_DIGITS : 2;            // the row layout needs two digits
-  localparam int TERM_ROWS = DIGITS + (R_SIGNED ? 1 : 0);            // last digit's negation bit
+  localparam int DIGITS = (R_WIDTH + (R_SIGNED ? 1 : 2)) / 2;        // the row layout needs two or more
+  localparam bit NEG_ROW = R_SIGNED || NEGATE != '0;                 // the last digit can be negative
+  localparam int TERM_ROWS = DIGITS + (NEG_ROW ? 1 : 0);
   localparam int ROWS = TERMS * TERM_ROWS;
   localparam int WIDTH = SUM_WIDTH;
   localparam int FULL = WIDTH + 2 * DIGITS + PP_WIDTH + 2;
@@ -117,7 +122,7 @@ module cfr_product_sum #(
         if (R_SIGNED && 2 * i + 1 >= R_WIDTH) begin
           two_state = ZERO;
         end
-        neg_state = bit_state[2];
+        neg_state = NEGATE[t] ? state_not(bit_state[2]) : bit_state[2];
         for (int j = 0; j < PP_WIDTH; j++) begin
           pp_state = state_xor(state_or(state_and(one_state, multiplicand_state(j)),
                                         state_and(two_state, multiplicand_state(j - 1))),
@@ -153,7 +158,7 @@ module cfr_product_sum #(
         end
         previous_neg = neg_state;
       end
-      if (R_SIGNED && 2 * DIGITS - 2 < WIDTH) begin
+      if (NEG_ROW && 2 * DIGITS - 2 < WIDTH) begin
         row = t * TERM_ROWS + DIGITS;
         variable_plane[row*WIDTH+2*DIGITS-2] = (previous_neg == VARIABLE);
         one_plane[row*WIDTH+2*DIGITS-2] = (previous_neg == ONE);
@@ -169,17 +174,33 @@ module cfr_product_sum #(
 
   for (genvar t = 0; t < TERMS; t++) begin : gen_term
     logic [M_WIDTH-1:0] multiplicand;
-    logic [R_WIDTH-1:0] recoded;
     logic [PP_WIDTH-1:0] multiplicand_ext;
-    logic [2*DIGITS:0] recoded_ext;                                   // bit 0 is the bit below the LSB
+    logic [3*DIGITS-1:0] digits;
     logic [DIGITS-1:0] neg;
 
-    if (RECODE_A) begin : gen_recode_a
+    if (B_DIGITS) begin : gen_ready
+      assign multiplicand = a[t*A_WIDTH+:A_WIDTH];
+      assign digits = b[t*3*DIGITS+:3*DIGITS];
+    end else if (RECODE_A) begin : gen_recode_a
       assign multiplicand = b[t*B_WIDTH+:B_WIDTH];
-      assign recoded = a[t*A_WIDTH+:A_WIDTH];
+
+      cfr_booth_recode #(
+        .WIDTH  (A_WIDTH),
+        .SIGNED (A_SIGNED)
+      ) u_recode (
+        .value  (a[t*A_WIDTH+:A_WIDTH]),
+        .digits (digits)
+      );
     end else begin : gen_recode_b
       assign multiplicand = a[t*A_WIDTH+:A_WIDTH];
-      assign recoded = b[t*B_WIDTH+:B_WIDTH];
+
+      cfr_booth_recode #(
+        .WIDTH  (B_WIDTH),
+        .SIGNED (B_SIGNED)
+      ) u_recode (
+        .value  (b[t*B_WIDTH+:B_WIDTH]),
+        .digits (digits)
+      );
     end
 
     if (M_SIGNED) begin : gen_signed_multiplicand
@@ -188,23 +209,20 @@ module cfr_product_sum #(
       assign multiplicand_ext = PP_WIDTH'(multiplicand);
     end
 
-    if (R_SIGNED) begin : gen_signed_recoded
-      assign recoded_ext = {(2 * DIGITS)'(signed'(recoded)), 1'b0};
-    end else begin : gen_unsigned_recoded
-      assign recoded_ext = {(2 * DIGITS)'(recoded), 1'b0};
-    end
-
     for (genvar i = 0; i < DIGITS; i++) begin : gen_digit
-      logic [2:0] window;
       logic one;
       logic two;
       logic [PP_WIDTH-1:0] selected;
       logic [PP_WIDTH-1:0] pp;
 
-      assign window = recoded_ext[2*i+:3];
-      assign one = window[1] ^ window[0];
-      assign two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      assign neg[i] = window[2];
+      // A subtracted term takes every digit negated.
+      assign one = digits[3*i];
+      assign neg[i] = digits[3*i+2] ^ NEGATE[t];
+      if (R_SIGNED && 2 * i + 1 >= R_WIDTH) begin : gen_single_only
+        assign two = 1'b0;
+      end else begin : gen_double
+        assign two = digits[3*i+1];
+      end
       assign selected = ({PP_WIDTH{one}} & multiplicand_ext) | ({PP_WIDTH{two}} & {multiplicand_ext[PP_WIDTH-2:0], 1'b0});
       assign pp = selected ^ {PP_WIDTH{neg[i]}};
 
@@ -221,7 +239,7 @@ module cfr_product_sum #(
       end
     end
 
-    if (R_SIGNED) begin : gen_last_neg
+    if (NEG_ROW) begin : gen_last_neg
       assign rows[(t*TERM_ROWS+DIGITS)*WIDTH+:WIDTH] = WIDTH'(FULL'(neg[DIGITS-1]) << (2 * DIGITS - 2));
     end
   end
@@ -232,14 +250,15 @@ module cfr_product_sum #(
 
   // The Booth select takes about two adder levels of the first cycle.
   cfr_sum_tree #(
-    .WIDTH       (WIDTH),
-    .ROWS        (ROWS),
-    .ROW_VARIABLE(STATE[2*ROWS*WIDTH-1:ROWS*WIDTH]),
-    .ROW_ONE     (STATE[ROWS*WIDTH-1:0]),
-    .ADDEND      (ADDEND),
-    .DROP        (DROP),
-    .FIRST_LEVELS(4),
-    .LATENCY     (LATENCY)
+    .WIDTH        (WIDTH),
+    .ROWS         (ROWS),
+    .ROW_VARIABLE (STATE[2*ROWS*WIDTH-1:ROWS*WIDTH]),
+    .ROW_ONE      (STATE[ROWS*WIDTH-1:0]),
+    .ADDEND       (ADDEND),
+    .DROP         (DROP),
+    .FIRST_LEVELS (FIRST_LEVELS),
+    .MIDDLE_LEVELS(MIDDLE_LEVELS),
+    .LATENCY      (LATENCY)
   ) u_tree (
     .clk (clk),
     .rows(rows),

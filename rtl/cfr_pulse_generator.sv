@@ -61,14 +61,29 @@ module cfr_pulse_generator (
   assign contribution_valid = active[7];
 
   // TAP READ
-  // The hop register also takes the negated Q tap, which the I part needs.
-  logic [31:0] tap;
-  logic [16:0] tap_q_negated;
+  // The hop register holds the taps as Booth digits, so that the first product cycle starts at the select.
+  logic [47:0] tap_digits;
+  logic [47:0] tap_recoded;
+
+  cfr_booth_recode #(
+    .WIDTH  (16),
+    .SIGNED (1'b1)
+  ) u_recode_i (
+    .value  (tap_data[31:16]),
+    .digits (tap_recoded[47:24])
+  );
+
+  cfr_booth_recode #(
+    .WIDTH  (16),
+    .SIGNED (1'b1)
+  ) u_recode_q (
+    .value  (tap_data[15:0]),
+    .digits (tap_recoded[23:0])
+  );
 
   always_ff @(posedge gated_clk) begin
     tap_data <= table_data;
-    tap <= tap_data;
-    tap_q_negated <= 17'd0 - 17'(signed'(tap_data[15:0]));
+    tap_digits <= tap_recoded;
   end
 
   // SLOT ERRORS
@@ -86,44 +101,48 @@ module cfr_pulse_generator (
   end
 
   // COMPLEX PRODUCT
-  // Each part is one sum of two products, rounded in the final adder.
-  logic [16:0] tap_i;
+  // Each part is one sum of two products, rounded in the final adder. The error parts are the multiplicands.
   logic [17:0] rounded_i;
   logic [17:0] rounded_q;
 
-  assign tap_i = 17'(signed'(tap[31:16]));
-
   cfr_product_sum #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (16),
-    .A_SIGNED  (1'b1),
-    .B_SIGNED  (1'b1),
-    .TERMS     (2),
-    .SUM_WIDTH (33),
-    .ADDEND    (33'h4000),
-    .DROP      (15),
-    .LATENCY   (3)
+    .A_WIDTH       (16),
+    .B_WIDTH       (16),
+    .A_SIGNED      (1'b1),
+    .B_SIGNED      (1'b1),
+    .TERMS         (2),
+    .SUM_WIDTH     (33),
+    .ADDEND        (33'h4000),
+    .DROP          (15),
+    .NEGATE        (2'b01),
+    .B_DIGITS      (1'b1),
+    .FIRST_LEVELS  (4),
+    .MIDDLE_LEVELS (2),
+    .LATENCY       (3)
   ) u_product_i (
     .clk (gated_clk),
-    .a   ({tap_i, tap_q_negated}),
-    .b   (head_error),
+    .a   (head_error),
+    .b   (tap_digits),
     .sum (rounded_i)
   );
 
   cfr_product_sum #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .A_SIGNED  (1'b1),
-    .B_SIGNED  (1'b1),
-    .TERMS     (2),
-    .SUM_WIDTH (33),
-    .ADDEND    (33'h4000),
-    .DROP      (15),
-    .LATENCY   (3)
+    .A_WIDTH       (16),
+    .B_WIDTH       (16),
+    .A_SIGNED      (1'b1),
+    .B_SIGNED      (1'b1),
+    .TERMS         (2),
+    .SUM_WIDTH     (33),
+    .ADDEND        (33'h4000),
+    .DROP          (15),
+    .B_DIGITS      (1'b1),
+    .FIRST_LEVELS  (4),
+    .MIDDLE_LEVELS (2),
+    .LATENCY       (3)
   ) u_product_q (
     .clk (gated_clk),
-    .a   (tap),
-    .b   ({head_error[15:0], head_error[31:16]}),
+    .a   ({head_error[15:0], head_error[31:16]}),
+    .b   (tap_digits),
     .sum (rounded_q)
   );
 

@@ -5,14 +5,14 @@ module cfr_regrowth_check (
   input  logic [31:0] sample,
   input  logic        valid,
   input  logic        phase,
-  input  logic [31:0] threshold_square,    // four cycles after sample
+  input  logic [31:0] threshold_square,    // three cycles after sample
   output logic [1:0]  regrowth
 );
 
   logic [31:0] magnitude;
 
   cfr_magnitude #(
-    .LATENCY (4)
+    .LATENCY (3)
   ) u_magnitude (
     .clk       (clk),
     .sample    (sample),
@@ -35,11 +35,22 @@ module cfr_regrowth_check (
     .data_out (antenna_delayed)
   );
 
+  // The comparison takes two cycles, halves first.
+  logic high_greater;
+  logic high_equal;
+  logic low_greater;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      high_greater <= 1'b0;
+      high_equal <= 1'b0;
+      low_greater <= 1'b0;
       regrowth <= 2'b00;
     end else begin
-      regrowth <= (magnitude > threshold_square) ? antenna_delayed : 2'b00;
+      high_greater <= magnitude[31:16] > threshold_square[31:16];
+      high_equal <= magnitude[31:16] == threshold_square[31:16];
+      low_greater <= magnitude[15:0] > threshold_square[15:0];
+      regrowth <= (high_greater | (high_equal & low_greater)) ? antenna_delayed : 2'b00;
     end
   end
 

@@ -105,16 +105,17 @@ module cfr_square_sum #(
 
   // A lone unsigned square keeps its two top carries at zero after four levels, so its register goes after
   // three.
-  localparam int FIRST_LEVELS = (!SIGNED && TERMS == 1) ? 3 : 5;
+  localparam int FIRST_LEVELS = (!SIGNED && TERMS == 1) ? 3 : 4;
 
   cfr_sum_tree #(
-    .WIDTH       (32),
-    .ROWS        (ROWS),
-    .ROW_VARIABLE(row_bits()),
-    .ROW_ONE     ('0),
-    .ADDEND      (ADDEND),
-    .FIRST_LEVELS(FIRST_LEVELS),
-    .LATENCY     (LATENCY)
+    .WIDTH        (32),
+    .ROWS         (ROWS),
+    .ROW_VARIABLE (row_bits()),
+    .ROW_ONE      ('0),
+    .ADDEND       (ADDEND),
+    .FIRST_LEVELS (FIRST_LEVELS),
+    .MIDDLE_LEVELS(2),
+    .LATENCY      (LATENCY)
   ) u_tree (
     .clk (clk),
     .rows(rows),

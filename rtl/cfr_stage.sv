@@ -27,45 +27,9 @@ module cfr_stage #(
   output logic [31:0] table_read_data
 );
 
-  // THRESHOLD AND GAIN
-  // Sampled once a cycle and shared by both lanes. The square serves detection four cycles after the
-  // stage input and the regrowth check four cycles after the stage output alike.
-  logic [15:0] threshold_sampled;
-  logic [15:0] gain_sampled;
-  logic [15:0] threshold_aligned;
-  logic [15:0] gain_aligned;
-  logic [31:0] threshold_square;
-
-  always_ff @(posedge clk) begin
-    threshold_sampled <= threshold;
-    gain_sampled <= gain;
-  end
-
-  cfr_multiplier #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b0),
-    .B_SIGNED (1'b0),
-    .LATENCY  (3)
-  ) u_threshold_square (
-    .clk     (clk),
-    .a       (threshold_sampled),
-    .b       (threshold_sampled),
-    .product (threshold_square)
-  );
-
-  cfr_delay #(
-    .WIDTH (32),
-    .DEPTH (2),
-    .RESET (1'b0)
-  ) u_setting_delay (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  ({threshold_sampled, gain_sampled}),
-    .data_out ({threshold_aligned, gain_aligned})
-  );
-
   // LANES
+  // Each lane samples the threshold and gain itself, at the same edges, so that the lanes share no register
+  // across the floor.
 
   logic                     table_read;
   logic [GENERATORS-1:0]    lane0_table_enable;
@@ -83,9 +47,8 @@ module cfr_stage #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .enable             (enable),
-    .threshold_square   (threshold_square),
-    .threshold          (threshold_aligned),
-    .gain               (gain_aligned),
+    .threshold          (threshold),
+    .gain               (gain),
     .sample_in          (sample_in[31:0]),
     .valid_in           (valid_in[0]),
     .phase_in           (phase_in[0]),
@@ -111,9 +74,8 @@ module cfr_stage #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .enable             (enable),
-    .threshold_square   (threshold_square),
-    .threshold          (threshold_aligned),
-    .gain               (gain_aligned),
+    .threshold          (threshold),
+    .gain               (gain),
     .sample_in          (sample_in[63:32]),
     .valid_in           (valid_in[1]),
     .phase_in           (phase_in[1]),

@@ -7,8 +7,7 @@ module cfr_stage_lane #(
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     enable,
-  input  logic [31:0]              threshold_square,      // four cycles after the stage input and output
-  input  logic [15:0]              threshold,             // three cycles after the stage input
+  input  logic [15:0]              threshold,
   input  logic [15:0]              gain,
   input  logic [31:0]              sample_in,
   input  logic                     valid_in,
@@ -28,15 +27,53 @@ module cfr_stage_lane #(
 );
 
   // Positions are edges after the stage input register takes a sample. A slot's first tap address is
-  // registered at 19 and its error enters the slot at 21, so that tap k of a peak meets the sample
-  // 256 - 2k before it at the subtractor (284). ERROR_LATENCY must equal the latency of cfr_peak_error,
-  // since a parent cannot read the localparam of its instance.
-  localparam int ERROR_LATENCY = 10;
-  localparam int ERROR_POSITION = 20;
-  localparam int START_POSITION = 18;
+  // registered at 18 and its error enters the slot at 20, so that tap k of a peak meets the sample
+  // 256 - 2k before it at the subtractor, whose difference register is at 283 and output at 284.
+  // ERROR_LATENCY must equal the latency of cfr_peak_error, since a parent cannot read the localparam
+  // of its instance.
+  localparam int ERROR_LATENCY = 13;
+  localparam int ERROR_POSITION = 19;
+  localparam int START_POSITION = 17;
   localparam int ALLOCATION_POSITION = 8;
-  localparam int READ_POSITION = 283;
-  localparam int DELAY_WORDS = 280;
+  localparam int READ_POSITION = 282;
+
+  // A sample is written by the macro at 2 and read back at READ_POSITION - 1.
+  localparam int DELAY_WORDS = READ_POSITION - 3;
+
+  // THRESHOLD AND GAIN
+  // Sampled once a cycle, one edge after the stage input. The square serves detection three cycles after the
+  // stage input and the regrowth check three cycles after the stage output alike.
+  logic [15:0] threshold_sampled;
+  logic [15:0] gain_sampled;
+  logic [15:0] threshold_aligned;
+  logic [15:0] gain_aligned;
+  logic [31:0] threshold_square;
+
+  always_ff @(posedge clk) begin
+    threshold_sampled <= threshold;
+    gain_sampled <= gain;
+  end
+
+  cfr_square_sum #(
+    .SIGNED  (1'b0),
+    .TERMS   (1),
+    .LATENCY (2)
+  ) u_threshold_square (
+    .clk   (clk),
+    .value (threshold_sampled),
+    .sum   (threshold_square)
+  );
+
+  cfr_delay #(
+    .WIDTH (32),
+    .DEPTH (2),
+    .RESET (1'b0)
+  ) u_setting_delay (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({threshold_sampled, gain_sampled}),
+    .data_out ({threshold_aligned, gain_aligned})
+  );
 
   // VALID AND PHASE
 
@@ -137,8 +174,8 @@ module cfr_stage_lane #(
     .clk       (clk),
     .sample    (error_sample),
     .magnitude (magnitude),
-    .threshold (threshold),
-    .gain      (gain),
+    .threshold (threshold_aligned),
+    .gain      (gain_aligned),
     .error     (error)
   );
 

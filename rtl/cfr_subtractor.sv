@@ -12,6 +12,30 @@ module cfr_subtractor (
   output logic        phase_out
 );
 
+  // DIFFERENCE
+  // A register ahead of the saturation keeps the subtraction in a cycle of its own.
+  logic [18:0] difference_i;
+  logic [18:0] difference_q;
+  logic        valid_difference;
+  logic        phase_difference;
+
+  always_ff @(posedge clk) begin
+    difference_i <= 19'(signed'(sample[31:16])) - 19'(signed'(sum_i));
+    difference_q <= 19'(signed'(sample[15:0])) - 19'(signed'(sum_q));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_difference <= 1'b0;
+      phase_difference <= 1'b0;
+    end else begin
+      valid_difference <= valid;
+      phase_difference <= phase;
+    end
+  end
+
+  // SATURATION
+
   function automatic logic [15:0] saturate(input logic [18:0] value);
     if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
       return value[15:0];
@@ -19,14 +43,8 @@ module cfr_subtractor (
     return value[18] ? 16'h8000 : 16'h7FFF;
   endfunction
 
-  logic [18:0] difference_i;
-  logic [18:0] difference_q;
-
-  assign difference_i = 19'(signed'(sample[31:16])) - 19'(signed'(sum_i));
-  assign difference_q = 19'(signed'(sample[15:0])) - 19'(signed'(sum_q));
-
   always_ff @(posedge clk) begin
-    if (valid) begin
+    if (valid_difference) begin
       sample_out <= {saturate(difference_i), saturate(difference_q)};
     end else begin
       sample_out <= 32'd0;
@@ -38,8 +56,8 @@ module cfr_subtractor (
       valid_out <= 1'b0;
       phase_out <= 1'b0;
     end else begin
-      valid_out <= valid;
-      phase_out <= valid & phase;
+      valid_out <= valid_difference;
+      phase_out <= valid_difference & phase_difference;
     end
   end
 

@@ -7,6 +7,7 @@ module cfr_sum_tree #(
   parameter logic [WIDTH-1:0] ADDEND = '0,
   parameter int DROP = 0,                                            // low bits left out of the result
   parameter int FIRST_LEVELS = 4,                                    // levels after the row logic in the first cycle
+  parameter int MIDDLE_LEVELS = 2,                                   // levels in each later cycle
   parameter int LATENCY = 2
 ) (
   input  logic                       clk,
@@ -42,23 +43,23 @@ module cfr_sum_tree #(
 
   // PIPELINE REGISTERS
 
-  // Registers go as late as the depth of each cycle allows, so that they hold few rows: the first cycle takes
-  // FIRST_LEVELS levels, a later one five, and the final adder's cycle two more. Latency left over delays the
-  // result.
-  localparam int MIDDLE_LEVELS = 5;
-  localparam int FINAL_LEVELS = 2;
+  // A register follows the first FIRST_LEVELS levels and every MIDDLE_LEVELS levels after them, as long as the
+  // latency lasts, so that the final adder gets a cycle of its own where it can. Levels left over join the final
+  // adder, and latency left over delays the result.
+  function automatic int boundary(input int stage);
+    int level;
+    level = FIRST_LEVELS + (stage - 1) * MIDDLE_LEVELS;
+    return (level < LEVELS) ? level : LEVELS;
+  endfunction
 
   function automatic int tree_stage_count();
     int level;
     int stages;
     level = 0;
     stages = 0;
-    while (LEVELS - level > FINAL_LEVELS && stages < LATENCY - 1) begin
-      level = level + ((stages == 0) ? FIRST_LEVELS : MIDDLE_LEVELS);
-      if (level > LEVELS) begin
-        level = LEVELS;
-      end
+    while (level < LEVELS && stages < LATENCY - 1) begin
       stages++;
+      level = boundary(stages);
     end
     return stages;
   endfunction
@@ -66,17 +67,16 @@ module cfr_sum_tree #(
   localparam int TREE_STAGES = tree_stage_count();
   localparam int OUTPUT_STAGES = LATENCY - TREE_STAGES;
 
+  // Where the final adder has a cycle of its own, its low half is added in the cycle before, with the last levels,
+  // and the final cycle adds the high half and the carry. Dropped columns give only their carry.
+  localparam bit SPLIT_ADD = TREE_STAGES > 0 && boundary(TREE_STAGES) == LEVELS;
+  localparam int SPLIT = (DROP > WIDTH / 2) ? DROP : WIDTH / 2;
+
   function automatic bit registered(input int level);
-    int boundary;
     bit hit;
-    boundary = 0;
     hit = 1'b0;
     for (int stage = 1; stage <= TREE_STAGES; stage++) begin
-      boundary = boundary + ((stage == 1) ? FIRST_LEVELS : MIDDLE_LEVELS);
-      if (boundary > LEVELS) begin
-        boundary = LEVELS;
-      end
-      if (boundary == level) begin
+      if (boundary(stage) == level) begin
         hit = 1'b1;
       end
     end
@@ -195,7 +195,7 @@ module cfr_sum_tree #(
         end else begin : gen_stage
           localparam logic [2*ROWS*WIDTH-1:0] STATE = tree_state(l);
           localparam int CARRY_COLUMN = first_carry_column(STATE, OUT_ROWS);
-          localparam int QUIET = (CARRY_COLUMN < DROP) ? CARRY_COLUMN : DROP;
+          localparam int QUIET = (SPLIT_ADD && l == LEVELS) ? SPLIT : (CARRY_COLUMN < DROP) ? CARRY_COLUMN : DROP;
 
           for (genvar p = 0; p < WIDTH; p++) begin : gen_bit
             if (p < QUIET) begin : gen_quiet
@@ -239,16 +239,54 @@ module cfr_sum_tree #(
     return found;
   endfunction
 
+  function automatic bit result_constant(input int p);
+    return p < FINAL_CARRY_COLUMN && !column_variable(p);
+  endfunction
+
   logic [WIDTH-DROP-1:0] total;
 
-  if (FINAL_ROWS > 1) begin : gen_add
+  if (SPLIT_ADD) begin : gen_split_add
+    // With the addend, two rows can carry twice out of the low half.
+    localparam int CARRY_BITS = (ADDEND[SPLIT-1:0] != '0) ? 2 : 1;
+
+    logic [SPLIT+CARRY_BITS-1:0] low_total;
+    logic [CARRY_BITS-1:0]       low_carry;
+
+    assign low_total = (SPLIT + CARRY_BITS)'(gen_level[LEVELS].gen_reduce.next[0][SPLIT-1:0])
+                     + (SPLIT + CARRY_BITS)'(gen_level[LEVELS].gen_reduce.next[1][SPLIT-1:0])
+                     + (SPLIT + CARRY_BITS)'(ADDEND[SPLIT-1:0]);
+
+    if (FINAL_CARRY_COLUMN < SPLIT) begin : gen_carry
+      always_ff @(posedge clk) begin
+        low_carry <= low_total[SPLIT+:CARRY_BITS];
+      end
+    end else begin : gen_no_carry
+      assign low_carry = '0;
+    end
+
+    for (genvar p = DROP; p < SPLIT; p++) begin : gen_low
+      if (result_constant(p)) begin : gen_constant
+        assign total[p-DROP] = column_one(p);
+      end else begin : gen_flop
+        logic held;
+        always_ff @(posedge clk) begin
+          held <= low_total[p];
+        end
+        assign total[p-DROP] = held;
+      end
+    end
+
+    assign total[WIDTH-DROP-1:SPLIT-DROP] = gen_level[LEVELS].level_rows[0][WIDTH-1:SPLIT]
+                                          + gen_level[LEVELS].level_rows[1][WIDTH-1:SPLIT]
+                                          + ADDEND[WIDTH-1:SPLIT] + (WIDTH - SPLIT)'(low_carry);
+  end else if (FINAL_ROWS > 1) begin : gen_add
     assign total = (WIDTH - DROP)'((gen_level[LEVELS].level_rows[0] + gen_level[LEVELS].level_rows[1] + ADDEND) >> DROP);
   end else begin : gen_single
     assign total = (WIDTH - DROP)'((gen_level[LEVELS].level_rows[0] + ADDEND) >> DROP);
   end
 
   for (genvar p = DROP; p < WIDTH; p++) begin : gen_result
-    if (p < FINAL_CARRY_COLUMN && !column_variable(p)) begin : gen_constant
+    if (result_constant(p)) begin : gen_constant
       assign sum[p-DROP] = column_one(p);
     end else begin : gen_flop
       logic held [OUTPUT_STAGES];
