@@ -100,12 +100,13 @@ bench-ihp: $(BUILD)/cfr_ihp/bench/passed
 # SIGN-OFF
 SIGNOFF_CI_CHECKS = lock,design,bench
 
-early: $(EARLY_INPUT)
-	$(SIGNOFF) run signoff/cfr.toml --early $(EARLY_INPUT)
+early: $(EARLY_INPUT) synth-ihp
+	$(SIGNOFF) run signoff/cfr.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/cfr.early
+	$(SIGNOFF) run signoff/cfr_ihp.toml --early $(BUILD)/cfr_ihp/synth/$(cfr_ihp_TOP).v --out $(BUILD)/signoff/cfr_ihp.early
 
 signoff-ci:
-	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS)
-	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS),coverage,mutants --out $(BUILD)/signoff/cfr.ci
+	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp.ci
 
 signoff: $(SIGNOFF_LAYOUT) synth-ihp checks
 	$(SIGNOFF) run signoff/cfr.toml
