@@ -53,3 +53,14 @@ something stands beside this table.
      -
      - 1.18
      - :doc:`002-first-placement`
+   * - 004
+     - bb43b3c
+     - placement
+     - +0.366
+     - 0.0
+     -
+     -
+     -
+     - 89,189
+     - 1.15
+     - :doc:`004-pipelining`
