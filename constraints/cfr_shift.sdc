@@ -52,15 +52,18 @@ set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 9.3006
 # Hold has no meaning on a synchronized crossing, and the bound above stays.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The register port's holding registers are used by the core side from the second core_clk edge after it samples
+# the request flag, as in the functional mode, so they keep two functional core_clk periods.
+set_max_delay -ignore_clock_latency -from [get_cells {u_registers.u_port.hold_*}] -to [get_clocks core_clk] 18.6012
 # Responses cross back into reg_clk the same way, bounded to one functional reg_clk period.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 20.0
 # Hold has no meaning on a synchronized crossing, and the bound above stays.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # RESETS
-# With the synchronizers bypassed, each reset reaches its flops straight from the port. The tester holds it through
-# the shift, so its paths are bounded to the port budget.
+# With the synchronizers bypassed, each reset reaches its flops straight from the port. The tester sets it before
+# the shift and holds it high through it, so its paths are bounded to one shift period.
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_inputs $shift_budget
+set_max_delay -ignore_clock_latency -from $reset_inputs $shift_period
 # Removal has no meaning while the reset is held through the shift, and the bound above stays.
 set_false_path -hold -from $reset_inputs
