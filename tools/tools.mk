@@ -8,6 +8,7 @@ EQUIV_WALL_S ?= 3600
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -no_init -exit -threads $(PNR_THREADS)
+PNR_HOOKS = tools/pnr_hooks.tcl
 SIM = poppy sim
 EQUIV = eqcheck
 

@@ -1,0 +1,17 @@
+# ESTIMATES
+# laypnr's estimates of wire parasitics can follow a file of extraction rules, here the slow corner's.
+proc estimate_with_rules {rules_file} {
+    set_extraction_rules_file $rules_file
+}
+
+# CLOCK TREE
+# laypnr's tree builder takes the slew aim for the register clock pins alone. set_max_transition -clock_path, the
+# portable form, binds every net of the tree. At the same aim of 135 ps that gave 4,277 clock buffers in 27 levels,
+# against 2,019 in 18 with the option.
+set clock_tree_options [list -max_slew $clock_slew_aim -max_skew $clock_skew_limit]
+
+# WIRING CHECK
+# laypnr's check_wiring finds opens and dead ends by the metal alone, also where a pin has moved under a routed wire.
+proc wiring_faults {} {
+    return [check_wiring]
+}
