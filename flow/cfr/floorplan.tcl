@@ -187,6 +187,25 @@ if {$channel_mouth_blockage} {
     }
 }
 
+# CHANNELS
+# The channels between the macros of a row carry the wires between the bands and the centre. The global placer
+# keeps cells out of them, or under a density, so that those wires have the tracks. The legalizer may still put an
+# address register beside its macro pins there.
+if {$channel_blockage ne "none"} {
+    set limit [dict get {soft {-soft} partial {-max_density}} $channel_blockage]
+    if {$channel_blockage eq "partial"} {
+        lappend limit [expr {round(100 * $channel_density)}]
+    }
+    foreach row [list $south_row $north_row] {
+        set low [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] yMin}]]
+        set high [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]
+        foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+            set box [list [[$left getBBox] xMax] $low [[$right getBBox] xMin] $high]
+            create_blockage -region [lmap value $box {expr {double($value) / $dbu}}] {*}$limit
+        }
+    }
+}
+
 # TAPS
 # Rows are cut around each macro and its halo, and row pieces that get no tap are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo

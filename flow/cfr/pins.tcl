@@ -68,10 +68,10 @@ set register_port [concat {reg_clk reg_rst_n reg_req reg_we} [bits reg_addr 0 11
     {reg_ack} [bits reg_rdata 0 31]]
 set test_ports [concat {test_mode scan_en} [bits scan_in 0 8] [bits scan_out 0 8]]
 set vertical_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-set vertical_pitch [expr {$pin_pitch_tracks * double([$vertical_layer getPitch]) / $dbu}]
+set vertical_pitch [expr {$corner_pin_pitch_tracks * double([$vertical_layer getPitch]) / $dbu}]
 foreach ports [list $register_port $test_ports] side {north south} {
     set centre [expr {double([$core xMin]) / $dbu + $pin_corner_keepout + ([llength $ports] - 1) * $vertical_pitch / 2}]
-    place_port_row $ports $side $centre $pin_layer_vertical $pin_pitch_tracks
+    place_port_row $ports $side $centre $pin_layer_vertical $corner_pin_pitch_tracks
 }
 
 # Every port must have been named above.

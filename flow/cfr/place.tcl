@@ -13,6 +13,14 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # flop, so this is also what builds its buffer tree.
 estimate_parasitics -placement
 buffer_ports
+# scan_out is constant while test_mode is held low, so buffer_ports passes it by. Sign-off wants a buffer at every
+# port that switches, so each scan_out port gets one here.
+foreach port [get_ports $scan_out_port*] {
+    set box [[$block findBTerm [get_name $port]] getBBox]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer -buffer_name scan_out_buffer \
+        -net_name scan_out_net -location $location
+}
 repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/LO]
 repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/HI]
 repair_design

@@ -52,6 +52,9 @@ set pin_layer_horizontal met3            ;# west and east edges
 set pin_layer_vertical met2              ;# south and north edges
 set pin_pitch_tracks 2
 set pin_corner_keepout 20.0              ;# reg_ and scan_ pins start this far from the corner
+# The register port's 80 pins on every second track packed their input buffers and wires into the band's west end,
+# where global routing overflowed by 880 tracks. On every tenth track they span about 370 um, and it overflowed by 160.
+set corner_pin_pitch_tracks 10
 
 # POWER
 # Cells and SRAMs share one supply pair.
@@ -94,7 +97,53 @@ set scan_first_stage_pattern {u_meta$}
 set place_density 0.60                   ;# global placement spreads cells to this density at most
 set region_limit 0.60                    ;# region budget at the first placement
 set place_setup_margin 0.0               ;# setup slack that repair aims for before the clock tree
-# Soft blockages at the mouths of the channels between macros, for when global routing overflows there. Off:
-# on a trial netlist the overflow lay inside the channels, and blockages at their mouths did not lower it.
-set channel_mouth_blockage 0
+set port_buffer sky130_fd_sc_hd__buf_1   ;# the cell that buffer_ports puts at each port
+# Blockages over the whole channels. With cells placed in them (40 to 50% of their rows) global routing overflowed
+# by 6,900 tracks, nearly all inside the channels, and by 1,000 with soft blockages there. A soft blockage keeps the
+# global placer out, and the legalizer may still put a cell there. A partial one limits the density, but the
+# legalizer's check then refuses the taps under it.
+set channel_blockage soft                ;# none, soft or partial
+# Soft blockages at the mouths of the channels, in the bands and the centre. Behind the channel blockages they
+# took the remaining overflow from 160 to 90 tracks.
+set channel_mouth_blockage 1
 set channel_mouth_depth 20.0
+set channel_density 0.25                 ;# highest cell density under a partial blockage
+
+# CORNERS
+# Each corner's Liberty and extraction rules come from the environment. Placement is timed at the slow corner alone,
+# the later stages at the slow and fast ones, and the final reports add the typical corner for the clock slew.
+set corner_libs {slow LAYOUT_LIBS fast LAYOUT_LIBS_FAST typical LAYOUT_LIBS_TYPICAL}
+set corner_rules {slow RC_RULES fast RC_RULES_FAST typical RC_RULES_TYPICAL}
+set repair_corners {slow fast}
+set report_corners {slow typical fast}
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# Sign-off holds register clock pins to 150 ps at the typical corner. The tree is built to that limit at the slow
+# corner, and aims 15 ps under it to leave room for the routed wires.
+set clock_slew_limit 0.150
+set clock_slew_aim 0.135
+set clock_skew_limit 0.200
+set setup_margin 0.0
+# Hold is repaired with margin on estimated wires, which read every corner with the slow corner's RC and so make
+# early paths look longer than the fast corner's extraction will.
+set hold_margin 0.150
+
+# ROUTE
+# Global routing capacity kept back for the detailed router, by layer. Before the channel blockages 0.45, 0.35, 0.1
+# and 0.1 overflowed by 23,700 tracks and these values by 6,900, nearly all in the channels. With them the detailed
+# router closes with no violation in five passes.
+set route_layer_adjustments {met1 0.30 met2 0.10 met3 0.05 met4 0.0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30                    ;# percent kept under the antenna ratio limits
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ECO
+# On extracted wires the margins only cover the difference between the flow's extraction and sign-off's. Sign-off
+# read setup 50 ps worse and slews up to 8% higher than the flow at the slow corner.
+set eco_setup_margin 0.050
+set eco_hold_margin 0.050
+set slew_margin 10                       ;# percent of each slew limit kept in hand on routed wires
+set cap_margin 10                        ;# percent of each load limit kept in hand on routed wires
+set eco_rounds 3                         ;# repair rounds at most, each extracted anew
