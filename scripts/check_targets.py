@@ -92,10 +92,13 @@ def check_cells(check, def_path, limits_path, planned):
 # CAPTURE PIPE
 def follow(netlist, net, inversions=0):
     """The pins and ports that a net reaches through buffers and inverters, each with the count of inversions
-    on the way. Timing repair splits a long wire with pairs of inverters as well as with buffers."""
+    on the way. Timing repair splits a long wire with pairs of inverters as well as with buffers, and antenna
+    repair hangs diodes on it, which carry no signal."""
     reached = []
     for inst, pin in netlist.loads.get(net, []):
         cell = netlist.cells.get(inst, "")
+        if inst != "PORT" and pin == "DIODE" and re.search(r"__diode_\d+$", cell):
+            continue
         if inst != "PORT" and pin == "A" and re.search(BUFFER, cell):
             reached += follow(netlist, netlist.pins[inst].get("X"), inversions)
         elif inst != "PORT" and pin == "A" and re.search(INVERTER, cell):

@@ -1,5 +1,7 @@
-include = "signoff/cfr.limits.toml"
+include = ["signoff/cfr.limits.toml", "signoff/cfr_power.toml"]
 design = "designs/cfr.json"
+# about 100,000 placed cells: every tool gets twice its usual time
+patience = 2
 
 [files]
 synth = "build/cfr/synth/cfr.v"
@@ -49,3 +51,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# FEED POINTS
+# signoff/cfr_power.toml is the floorplan stage's list of the met5 strap ends, copied in; it must equal the one that
+# the flow writes for this outline.
+[[rebuilt]]
+committed = "signoff/cfr_power.toml"
+built = "build/cfr/pnr/power_sources.toml"
