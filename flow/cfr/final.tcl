@@ -35,6 +35,34 @@ foreach corner $timing_corners {
 # RESULT
 report_row_utilization $block final
 report_corner_timing final $reports/final_timing.rpt
+
+# SLACK GATE
+# Negative setup or hold slack, or slew, load and fanout misses, stop the flow unless signoff/pending lists the
+# slack or electrical check of this block.
+set pending_file [file join [file dirname $flow_dir] signoff pending]
+set pending_rows {}
+if {[file exists $pending_file]} {
+    set pending_rows [split [read [open $pending_file]] "\n"]
+}
+set slack_pending [expr {[lsearch -regexp $pending_rows {^cfr:slack}] >= 0}]
+set electrical_pending [expr {[lsearch -regexp $pending_rows {^cfr:electrical}] >= 0}]
+set negative {}
+foreach corner $timing_corners {
+    foreach side {max min} {
+        set slack [worst_slack -$side -corner $corner]
+        if {$slack < 0} {
+            lappend negative "$corner $side $slack"
+        }
+    }
+}
+if {[llength $negative] > 0 && !$slack_pending} {
+    error "final: negative slack not listed in signoff/pending: [join $negative {, }]"
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+if {$electrical > 0 && !$electrical_pending} {
+    error "final: $electrical slew, load or fanout violations not listed in signoff/pending"
+}
 set clock_report $reports/final_clocks.rpt
 report_clock_skew > $clock_report
 report_clock_pins final $clock_report $clock_slew_limit
