@@ -322,3 +322,40 @@ the first synthesis. Data flows west to east, stage 1 in the west half and stage
 
 Power comes in on met5 straps across the whole block, fed at their west and east ends, with met4 straps over the
 cells and met1 rails. Signals route on met1 to met4.
+
+Sizes
+~~~~~
+
+The outline follows from the synthesized netlist of commit bb43b3c, as the floorplan stage computes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - how it is derived
+   * - standard cells after scan swap
+     - 1,154,047 um2
+     - synthesis, flops swapped for their scan twins
+   * - with taps
+     - 1,189,677 um2
+     - taps take 1.64% of the rows at a 14 um spacing
+   * - rows needed
+     - 2,123,082 um2
+     - cells and taps at 56% utilization
+   * - macros with 10 um halos
+     - 2,479,674 um2
+     - four 683.1 x 416.5 um and six 479.8 x 397.5 um macros
+   * - ring width
+     - at least 2,565.8 um
+     - 2 x 683 + 2 x 480 + 4 x 40 + 80 um with halos and channels
+   * - core
+     - 2,627.98 x 1,754.40 um (4,610,528 um2)
+     - rows plus macros, 3:2, widened to the ring
+   * - die
+     - 2,639.02 x 1,765.28 um (4,658,609 um2)
+     - core plus 12 sites and 2 rows on each side
+
+The bands outside the macro rows are 60 um high, the address channels 40 um and the capture channel 80 um wide. The
+macros' 10 um halos keep cells off their pins' edges. These figures move with the netlist until the RTL freeze, when
+the outline is fixed.
