@@ -64,3 +64,14 @@ something stands beside this table.
      - 89,189
      - 1.15
      - :doc:`004-pipelining`
+   * - 005
+     - bb43b3c
+     - GDS
+     - +0.610 (routed)
+     - 0.0
+     - +0.131 (fast)
+     - 58
+     - 0
+     - 
+     - 1.29
+     - :doc:`005-route-to-gds`
