@@ -1,5 +1,5 @@
-Testbench
-=========
+Verification
+============
 
 The top-level testbench ``cfr_tb`` (``tb/cfr_tb.sv``) was written from the specification and the interface notes,
 without the RTL. It instantiates ``cfr`` once as ``dut``, with its default parameters, and plays one run of case
@@ -145,3 +145,43 @@ the kit cells and macros::
 
 The build takes about 20 seconds and the twelve runs about 7 seconds together. ``make bench`` runs every run in the
 four-state simulator instead (see ``tools/README.rst``).
+
+Mutants and coverage
+--------------------
+
+Sign-off draws mutants of the RTL and runs the bench on each. After the cases were extended for the first survivors
+(exact threshold squares, near ties before the clip, complex pulse taps), the bench caught 29 of 30 over all modules
+and 16 of 20 in control logic, and covered every RTL line and 129 of 130 branches.
+
+.. list-table:: Survivors and why they stand
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - lost reset on one word of stage 2's lane 1 flag delay
+     - the word loads its neighbour's zero at the first clock edge inside any reset, so no port can show it
+   * - ``table_access`` stuck at 1 in stage 2's table read
+     - it only keeps a clock gate open after register reads; every register it touches is rewritten or masked
+   * - port 0 enable of stage 2's table copy 2 stuck at 1
+     - extra reads whose data the generator masks or reads anyway
+   * - the read data's completion condition stuck at 1
+     - it changes ``read_data`` only while the core domain is in reset, and every acknowledge after a reset carries
+       data from a new access
+   * - a counter's stop at 0xFFFF
+     - STAGE1_REGROWTH0 counts at most every other cycle, so it needs about 131,000 cycles, twice the bench's
+       longest run; this miss is listed in ``signoff/pending``
+
+Own checks
+----------
+
+Three scripts cover what the bench and sign-off do not, each seen to fail on a broken input:
+
+- ``scripts/scan_shift.py`` shifts a pseudo-random stream, a walking one and all ones through the nine chains of a
+  netlist (25 MHz, ``test_mode`` and ``scan_en`` high) and reads ``scan_out`` at each chain's length, and checks that
+  ``scan_out`` is low while ``test_mode`` is low.
+- ``scripts/reset_xcheck.py`` runs ``tests/gate/cfr_xcheck_tb.sv`` on a netlist in the four-state simulator from X:
+  after both resets, and each alone, no control output is X and ``out_data`` is zero while ``out_valid`` is low.
+- ``scripts/check_targets.py`` counts the placed cells against the ceiling and traces each capture-bus bit through
+  exactly three flip-flops.
+
+``make checks`` runs all three on the final netlist.
