@@ -58,3 +58,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[rebuilt]]
 committed = "signoff/cfr_power.toml"
 built = "build/cfr/pnr/power_sources.toml"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_port.request", "u_registers.u_file.acknowledge"]
+reason = "request and acknowledge flags of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_port.hold_address", "u_registers.u_port.hold_data", "u_registers.u_port.hold_write"]
+reason = "address, data and write flag held from acceptance on; the core side uses them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_file.read_data"]
+reason = "read data held from the acknowledge on; the register side takes it at the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in each domain; reg_rst_n also enters core_clk through a two-flop synchronizer as the handshake's synchronous clear"
