@@ -43,11 +43,12 @@ close $listing
 
 # CELLS
 # Only flops with a scan twin, so that layout can swap every register. Latches, enable flops and clock gates come
-# only from the kit wrappers, and scan flops from the swap.
+# only from the kit wrappers, and scan flops from the swap. sky130's and2_0 breaks the kit's npc.2 rule beside
+# o21ai, a2111oi and clkbuf cells, which the router's checker does not see.
 switch -- $kit {
     sky130 {
         set_dont_use {
-            sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*
+            sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__and2_0
             sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfsbp_*
             sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfx*
             sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlclkp_*
