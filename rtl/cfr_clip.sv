@@ -17,8 +17,8 @@ module cfr_clip (
   // at n+1 and the output at n+14.
 
   // VALID AND PHASE
-  logic valid_at [2:13];
-  logic phase_at [2:13];
+  logic [13:2] valid_at;
+  logic [13:2] phase_at;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
