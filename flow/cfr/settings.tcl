@@ -2,7 +2,8 @@
 set design cfr
 set signal_layers met1-met4
 set clock_layers met3-met4
-set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks the kit's npc.2 rule beside o21ai, a2111oi and clkbuf cells (eight markers in the first DRC run).
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 # The constraints hold test_mode and scan_en low unless told otherwise. Left free, shift paths get repaired too.
 set sdc_variables {CFR_SCAN_FREE 1}
 set tie_cell sky130_fd_sc_hd__conb_1
