@@ -149,9 +149,13 @@ four-state simulator instead (see ``tools/README.rst``).
 Mutants and coverage
 --------------------
 
-Sign-off draws mutants of the RTL and runs the bench on each. After the cases were extended for the first survivors
-(exact threshold squares, near ties before the clip, complex pulse taps), the bench caught 29 of 30 over all modules
-and 16 of 20 in control logic, and covered every RTL line and 129 of 130 branches.
+Sign-off draws mutants of the RTL and runs the bench on each. The first draw left four survivors over all modules
+and four in control logic. The cases were then extended for them: samples whose squared magnitude equals a
+threshold's square exactly, for twelve thresholds with many bits set; peaks whose neighbour matches their magnitude
+before the clip down to each bit; complex pulse taps in stage 2; and a saturation run of 144,600 cycles that drives
+the counters to 0xFFFF and past it. In the whole sign-off run of the routed block the bench caught 29 of 30 over all
+modules and 17 of 20 in control logic, and covered every RTL line and branch. The survivors below change nothing
+that a port can show.
 
 .. list-table:: Survivors and why they stand
    :header-rows: 1
@@ -167,9 +171,6 @@ and 16 of 20 in control logic, and covered every RTL line and 129 of 130 branche
    * - the read data's completion condition stuck at 1
      - it changes ``read_data`` only while the core domain is in reset, and every acknowledge after a reset carries
        data from a new access
-   * - a counter's stop at 0xFFFF
-     - STAGE1_REGROWTH0 counts at most every other cycle, so it needs about 131,000 cycles, twice the bench's
-       longest run; this miss is listed in ``signoff/pending``
 
 Own checks
 ----------

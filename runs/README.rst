@@ -72,6 +72,28 @@ something stands beside this table.
      - +0.131 (fast)
      - 58
      - 0
-     - 
+     -
      - 1.29
      - :doc:`005-route-to-gds`
+   * - 006
+     - c27fd29
+     - whole sign-off, FAIL (rtl, crossings, drc, record)
+     - +0.538 (sign-off)
+     - 0.0
+     - +0.107 (sign-off)
+     -
+     - 8 (npc.2)
+     - 101,062
+     - 1.26
+     - :doc:`006-first-signoff`
+   * - 007
+     - 7f8fd71
+     - whole sign-off, PASS
+     - +0.294 (sign-off)
+     - 0.0
+     - +0.084 (sign-off)
+     -
+     - 0
+     - 102,872
+     - 1.26
+     - :doc:`007-signoff-pass`
