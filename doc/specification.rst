@@ -326,7 +326,8 @@ cells and met1 rails. Signals route on met1 to met4.
 Sizes
 ~~~~~
 
-The outline follows from the synthesized netlist of commit bb43b3c, as the floorplan stage computes it.
+The outline follows from the synthesized netlist of commit 3aea069, the RTL freeze, as the floorplan stage computes
+it. It is pinned in the flow's settings from then on.
 
 .. list-table::
    :header-rows: 1
@@ -335,13 +336,13 @@ The outline follows from the synthesized netlist of commit bb43b3c, as the floor
      - figure
      - how it is derived
    * - standard cells after scan swap
-     - 1,154,047 um2
+     - 1,154,253 um2
      - synthesis, flops swapped for their scan twins
    * - with taps
-     - 1,189,677 um2
+     - 1,189,884 um2
      - taps take 1.64% of the rows at a 14 um spacing
    * - rows needed
-     - 2,123,082 um2
+     - 2,123,462 um2 (2,121,811 um2 in whole rows)
      - cells and taps at 56% utilization
    * - macros with 10 um halos
      - 2,479,674 um2
@@ -357,5 +358,4 @@ The outline follows from the synthesized netlist of commit bb43b3c, as the floor
      - core plus 12 sites and 2 rows on each side
 
 The bands outside the macro rows are 60 um high, the address channels 40 um and the capture channel 80 um wide. The
-macros' 10 um halos keep cells off their pins' edges. These figures move with the netlist until the RTL freeze, when
-the outline is fixed.
+macros' 10 um halos keep cells off their pins' edges.

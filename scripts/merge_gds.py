@@ -66,7 +66,10 @@ for index in layout.layer_indexes():
 # RESULT
 vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA"))
 instances = sum(1 for _ in top.each_inst())
-layout.write(out)  # noqa: F821
+# No timestamps, so that the same layout always streams to the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: top cell {top.name}, {instances} instances of {len(used)} cells, {vias} via cells, "
       f"{copied} pin shapes copied to datatype {DRAWING_DATATYPE}")
 print(f"gds: wrote {out}")  # noqa: F821

@@ -21,8 +21,8 @@ set target_utilization 0.56
 set utilization_tolerance 0.015
 set aspect_ratio 1.5                     ;# core width over height
 # Zero sizes the core from the netlist. At RTL freeze the outline is pinned here, in microns.
-set core_width_fixed 0.0
-set core_height_fixed 0.0
+set core_width_fixed 2627.98                ;# RTL freeze, commit 3aea069
+set core_height_fixed 1754.40
 
 # Die margins are whole sites and rows, so that rows and tracks keep the die's grid.
 set die_margin_sites 12
