@@ -46,15 +46,15 @@ testbench and its runs are described in the verification notes.
        run round the macro.
      - Pin sides taken from the LEF. Every macro has routing access at both ends and both long edges, and each
        address register sits beside its pins.
-     - floorplan check in CI (orientation, channels at both ends) and the global-route overflow map of the first
-       full-size run
+     - floorplan check in CI (``scripts/check_floorplan.py``: orientation, channels at both ends); global-route
+       overflow of runs 005 (23,693 tracks, then 58 after the channel blockages)
    * - DR-5
      - medium
      - If G = 3 placed 100,000 cells, the rule "G nearest to 86,000 cells" picked G = 2, with eight SRAMs where the
        requirements have ten.
      - G stays at 3, the only value with ten SRAMs. The planned cell figure is corrected if the count is far off.
        G goes lower only past the sign-off capacity.
-     - first synthesis cell-count record in runs/
+     - run 001 (90,338 cells at the first synthesis, 5% over the plan, G kept at 3)
    * - DR-6
      - high
      - After a core reset the delay lines are read for up to 286 cycles before they are written again. Stale words
@@ -93,13 +93,14 @@ testbench and its runs are described in the verification notes.
        column middles started at about 69%, above what routes on met1 to met4.
      - Macros in a ring with logic inside and in bands. A region budget from the first synthesis, no region above
        about 60% at the start, and a register hop after each table read so the multipliers can move to free rows.
-     - region utilization report after global placement; global-route overflow of the first full-size run
+     - region report after the first global placement (run 002, highest region 60.2%); global-route overflow
+       and the sign-off routing check (runs 005 and 007)
    * - DR-11
      - medium
      - Two columns per stage took 2326 of 2550 um, leaving 84 um for the strips, the capture channel and two macro
        interfaces. The halo area was also left out.
      - Row width budgeted as 2 x 683 + 2 x 480 + 4 x 40 + 80 = 2566 um, halos counted.
-     - floorplan script's width and area sums, checked in CI; global-route overflow at the channels
+     - the floorplan stage's width and area sums and the CI floorplan check; channel overflow in run 005
    * - R2-1
      - high
      - A threshold write from 0x3FFF to 0x4000 during traffic, and reg_rst_n alone falls just before a core_clk edge.
@@ -130,4 +131,5 @@ testbench and its runs are described in the verification notes.
      - The macros' typical delays and checks are scaled in the constraints by the kit cells' measured slow-to-typical
        delay ratio, on top of the 5% OCV, and every read path is closed with that margin. Figures stay marked as
        estimates.
-     - slow-corner timing of the read paths with the scaled derate, in the constraints and the timing reports
+     - the SDC's SRAM derate (``constraints/cfr_common.sdc``) and the sign-off slack check at the slow corner
+       (run 007, +0.294 ns worst)
