@@ -79,3 +79,7 @@ The setup slack at the slow corner fell from +0.538 ns in run 006 to +0.294 ns w
 fast corner from +0.107 ns to +0.084 ns. Every figure that touches an SRAM rests on its typical-only view, scaled by
 the kit cells' slow-to-typical ratio, and is an estimate. The IR drop and power rest on the macros' 8 and 6 mW of the
 specification and their Liberty, and are estimates too.
+
+After the run, the outline was pinned in the settings for the RTL freeze and the flow rebuilt: the final DEF came out
+byte for byte the same. The GDS merge was then changed to write no timestamps, so the GDS of the rebuilt flow differs
+from the one that passed in its header bytes; DRC and LVS were run again on it (run 008).

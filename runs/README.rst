@@ -97,3 +97,14 @@ something stands beside this table.
      - 102,872
      - 1.26
      - :doc:`007-signoff-pass`
+   * - 008
+     - b26ecdf
+     - clean clone: CI, make signoff, PASS
+     - +0.294 (sign-off)
+     - 0.0
+     - +0.084 (sign-off)
+     -
+     - 0
+     - 102,872
+     - 1.26
+     - :doc:`008-clean-rebuild`
