@@ -1,106 +1,407 @@
 Integration notes
 =================
 
-These notes are for placing ``cfr`` in the digital front end. The block is a flat hard macro on sky130
-(sky130_fd_sc_hd), 2,639.02 x 1,765.28 um, with ten SRAMs inside. Ports, registers and resets are in the interface
-notes, and the numerics and timing in the specification.
+``cfr`` is a flat hard macro on sky130 (sky130_fd_sc_hd with ten sky130 SRAMs) on one 1.8 V supply pair, VPWR and
+VGND. Signals are routed on met1 to met4 and the supply grid uses met4 and met5. The ports, registers and resets are
+specified in the interface notes (Calcite-CFR interface), and the data path and its timing in the Calcite-CFR
+specification.
+
+Every figure below that comes from the layout is printed by one command, which rebuilds what is out of date first::
+
+   make handoff-report
+
+The figures were read from the layout of runs 007 and 008, whose final DEF is the same file, with the views built
+from it. The sign-off figures (power, IR drop) are those of run 007.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/cfr/handoff/`` from a clean checkout.
+``make handoff`` builds every view into ``build/cfr/handoff/`` from a clean checkout. It depends on the final
+layout, so it runs synthesis and the layout flow first where they are out of date, and it ends with
+``scripts/check_views.py``, which fails the target when a view does not agree with the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - notes
+     - files
+     - step at chip level
    * - GDS
      - ``cfr.gds``
-     - cells and SRAMs merged, pin shapes on the pin and label datatypes
-   * - LEF
+     - GDS merge, DRC and LVS of the chip
+   * - LEF abstract
      - ``cfr.lef``
-     - abstract with pins on met2 to met4 and the met5 supply straps
-   * - Liberty
-     - ``cfr_ss_100C_1v60.lib``, ``cfr_tt_025C_1v80.lib``, ``cfr_ff_n40C_1v95.lib``
-     - one timing model per corner, each written in a session of its own
+     - floorplan, placement, routing and the supply grid
+   * - timing views
+     - ``cfr_func_<corner>.lib``, ``cfr_shift_<corner>.lib``
+     - static timing of the chip, functional mode and scan shift
    * - netlist
      - ``cfr.v``
-     - the routed netlist without fill and tap cells
-   * - SPEF
+     - timing, simulation and equivalence of the chip
+   * - netlist with physical cells
+     - ``cfr_physical.v``
+     - flows that read the block's DEF or GDS with its netlist and must find every cell
+   * - netlist for LVS
+     - ``cfr_lvs.v``
+     - LVS of the chip with the block as a cell
+   * - parasitics
      - ``cfr_slow.spef``, ``cfr_typical.spef``, ``cfr_fast.spef``
-     - extracted with sky130A's max, nominal and min rules
-   * - SDC
+     - flat timing across the block, with ``cfr.v``
+   * - constraints
      - ``cfr_func.sdc``, ``cfr_shift.sdc``, ``cfr_common.sdc``
-     - the block's own constraints by mode
+     - budgets and flat timing
+   * - scan chains
+     - ``cfr_scan_chains.txt``
+     - test pattern generation and the chip's scan stitching
+   * - port timing
+     - ``cfr_<mode>_<corner>.ports``
+     - the check's record of the block's own port timing
 
-Every SRAM timing figure rests on the macros' typical-only Liberty, scaled in the constraints by the kit cells'
-slow-to-typical delay ratio (2.2 late, 0.6 early, with the 5% OCV on top), and is an estimate.
+The corners are ss 1.60 V 100 C (``ss_100C_1v60``), tt 1.80 V 25 C (``tt_025C_1v80``) and ff 1.95 V -40 C
+(``ff_n40C_1v95``). The parasitics use sky130A's max, nominal and min extraction rules for them.
 
-Pins
-----
+- The GDS is the layout's final GDS, which sign-off's DRC and LVS read. The SRAMs are placed as the kit's cells
+  under their kit names (``sky130_sram_2kbyte_1rw1r_32x512_8`` four times, ``sky130_sram_1kbyte_1rw1r_32x256_8``
+  six times) with the kit's layouts inside. The two SRAM layouts share ten bit-cell names, so the second set carries
+  a ``$1`` suffix. Every signal port has a label and a pin shape. The supplies have no label in the GDS, and they
+  meet the chip at the met5 shapes of the LEF.
+- The LEF has the signal pins with their antenna data, the supply pins on met5 at the strap ends, and obstructions
+  that close met1 to met4 over the whole die but for a notch one routing pitch around each signal pin. On met5 only
+  the straps are obstructions, and met5 between them is free.
+- ``cfr.v`` leaves out the taps and fill (the layout has no decap cells). ``cfr_physical.v`` holds all 291,955
+  instances, and ``cfr_lvs.v`` holds them with their supply pins and has VPWR and VGND as ports.
+- Each timing view is written in a session of its own, one mode and one corner, from the mode's SDC without the
+  ports' driving cell. A model written with several corners loaded can give the fast view the slow corner's
+  clock-to-output, which hides hold misses at the top.
+- The SDC are the block's own, unchanged. They source ``cfr_common.sdc`` beside them and the sign-off tool's port
+  budget helper by its installed path, ``/opt/signoff/sdc.tcl``, which is not delivered with the views. They take their port budgets from the mean clock arrival once ``clock_tree_built`` is set to 1, and
+  leave out the ports' driving cell, as for the views, when the environment sets ``CFR_TIMING_VIEW``.
 
-.. list-table::
+Outline and pins
+----------------
+
+The die is 2,639.02 x 1,765.28 um with its origin at the lower left corner. Signal pins lie on the die edge, on
+met2 (0.14 x 0.49 um) along the north and south edges and on met3 (0.80 x 0.30 um) along the west and east edges.
+Positions are pin centres.
+
+.. list-table:: Pins (layout of runs 007 and 008, ``make handoff-report``)
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west, middle
-     - ``core_clk``, ``core_rst_n``; ``in_`` lane 0 below the west pulse table, lane 1 above it
-   * - east
-     - ``out_``, lane 0 below the east pulse table, lane 1 above it
-   * - south, middle
-     - ``cap_in_`` in the capture channel
-   * - north, middle
-     - ``cap_out_``, each bit at the x of its ``cap_in_`` bit
-   * - north, west end
-     - ``reg_clk``, ``reg_rst_n``, ``reg_``
-   * - south, west end
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - port
+     - dir
+     - side
+     - layer
+     - position (um)
+   * - ``in_data[31:0]``, ``in_valid[0]``, ``in_phase[0]``
+     - in
+     - west
+     - met3
+     - y 555.22 to 600.10
+   * - ``core_clk``
+     - in
+     - west
+     - met3
+     - y 875.50
+   * - ``core_rst_n``
+     - in
+     - west
+     - met3
+     - y 880.94
+   * - ``in_data[63:32]``, ``in_valid[1]``, ``in_phase[1]``
+     - in
+     - west
+     - met3
+     - y 1,156.34 to 1,201.22
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
+     - in
+     - north
+     - met2
+     - x 25.07 to 38.87
+   * - ``reg_addr[11:0]``
+     - in
+     - north
+     - met2
+     - x 43.47 to 94.07
+   * - ``reg_wdata[31:0]``
+     - in
+     - north
+     - met2
+     - x 98.67 to 241.27
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - north
+     - met2
+     - x 245.87 to 393.07
+   * - ``cap_out_data[127:0]``, ``cap_out_valid``, ``cap_out_frame``
+     - out
+     - north
+     - met2
+     - x 1,259.71 to 1,378.39
+   * - ``out_data[31:0]``, ``out_valid[0]``, ``out_phase[0]``
+     - out
+     - east
+     - met3
+     - y 555.22 to 600.10
+   * - ``out_data[63:32]``, ``out_valid[1]``, ``out_phase[1]``
+     - out
+     - east
+     - met3
+     - y 1,156.34 to 1,201.22
+   * - ``test_mode``, ``scan_en``, ``scan_in[8:0]``
+     - in
+     - south
+     - met2
+     - x 25.07 to 71.07
+   * - ``scan_out[8:0]``
+     - out
+     - south
+     - met2
+     - x 75.67 to 112.47
+   * - ``cap_in_data[127:0]``, ``cap_in_valid``, ``cap_in_frame``
+     - in
+     - south
+     - met2
+     - x 1,259.71 to 1,378.39
 
-Timing at the boundary
+Bus bits rise in position with their index, so bit 0 is at the first position given, and each ``cap_out_`` bit sits
+at the x of its ``cap_in_`` bit.
+
+Clocks and port timing
 ----------------------
 
-The port budgets count from the mean clock arrival at the block's registers, so the top's tree must deliver
-``core_clk`` and ``reg_clk`` to the pins with the latency that the block's Liberty shows as the clock insertion.
+The clock insertion delay is measured from the block's clock pin with no slew there. The view gives the nominal
+delay to the earliest and the latest register (its clock tree paths), and the session that writes it gives the mean
+register latency, from which the port budgets count. To align the block's registers with its own, the chip's tree
+must deliver each clock to the block's pin early by the mean figure.
 
-.. list-table::
+.. list-table:: Clock insertion in ns (layout of runs 007 and 008, ``make handoff-report``)
+   :header-rows: 1
+
+   * - corner
+     - core_clk min
+     - core_clk max
+     - core_clk mean
+     - reg_clk min
+     - reg_clk max
+     - reg_clk mean
+   * - ss 1.60 V 100 C
+     - 4.956
+     - 5.334
+     - 5.080
+     - 1.887
+     - 1.977
+     - 1.932
+   * - tt 1.80 V 25 C
+     - 2.725
+     - 2.944
+     - 2.806
+     - 1.053
+     - 1.107
+     - 1.081
+   * - ff 1.95 V -40 C
+     - 1.801
+     - 1.948
+     - 1.869
+     - 0.708
+     - 0.740
+     - 0.725
+
+The views' setup and hold arcs carry the block's own 5% on-chip variation. Their delay arcs (clock tree paths and
+clock-to-output) are nominal, so the chip must apply its own cell-delay derate to them, and no check derate to the
+block. Clock uncertainty is the chip's to add.
+
+The port budgets count from the mean clock arrival. The external delay is the chip's share, and the block has the
+rest of the period. The block uses that share less its worst setup slack, read in the functional mode at the slow
+corner. Hold slack is given at the fast corner, where it is least.
+
+.. list-table:: Port budgets, functional mode, ns (layout of runs 007 and 008, ``make handoff-report``)
    :header-rows: 1
 
    * - ports
-     - outside the block (func)
-     - shift
-   * - ``in_``
-     - 3.7 ns input delay on core_clk
-     - 10 ns
-   * - ``out_``
-     - 4.2 ns output delay on core_clk
-     - 10 ns
-   * - ``cap_in_``, ``cap_out_``
-     - 4.6 ns each way on core_clk
-     - 10 ns
-   * - ``reg_``
-     - 10 ns each way on reg_clk
-     - 10 ns
-   * - ``scan_``, ``test_mode``
-     - 2.3 ns (a quarter of the period), held by case analysis in func
-     - 10 ns
+     - clock
+     - external
+     - block's share
+     - used
+     - setup slack (ss)
+     - hold slack (ff)
+   * - ``in_data``, ``in_valid``, ``in_phase``
+     - core_clk
+     - 3.700
+     - 5.601
+     - 2.997
+     - 2.603
+     - 0.028
+   * - ``out_data``, ``out_valid``, ``out_phase``
+     - core_clk
+     - 4.200
+     - 5.101
+     - 2.606
+     - 2.494
+     - 0.191
+   * - ``cap_in_data``, ``cap_in_valid``, ``cap_in_frame``
+     - core_clk
+     - 4.600
+     - 4.701
+     - 3.841
+     - 0.859
+     - -0.076
+   * - ``cap_out_data``, ``cap_out_valid``, ``cap_out_frame``
+     - core_clk
+     - 4.600
+     - 4.701
+     - 4.193
+     - 0.508
+     - 0.199
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - 10.000
+     - 10.000
+     - 4.182
+     - 5.818
+     - 0.127
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - 10.000
+     - 10.000
+     - 5.180
+     - 4.820
+     - 0.614
+   * - ``scan_in[7:0]``
+     - core_clk
+     - 2.325
+     - 6.975
+     - 4.394
+     - 2.582
+     - 0.227
+   * - ``scan_in[8]``
+     - reg_clk
+     - 5.000
+     - 15.000
+     - 4.376
+     - 10.624
+     - 0.897
 
-Every input is expected to be driven by a cell like ``sky130_fd_sc_hd__buf_4`` and every output sees 20 fF.
-``core_rst_n`` and ``reg_rst_n`` are asynchronous and are bounded by set_max_delay only.
+- These slacks are read without a driving cell at the inputs, as the views are. ``cap_in_data`` then misses hold by
+  0.076 ns at the typical and fast corners and by 0.022 ns at the slow one, against the constraints' minimum input
+  delay of zero. Sign-off, which drives the inputs through a ``sky130_fd_sc_hd__buf_4``, passes it (hold slack
+  +0.084 ns for the whole block, run 007). The chip must therefore time the capture bus into the block against the
+  view's hold arcs with its own launch flops and wires, which any flop-to-port path meets by its clock-to-output.
+- ``scan_out`` and ``scan_en`` have no arcs in the functional mode, since ``test_mode`` and ``scan_en`` are held low
+  there. In the shift mode every port has 10 ns each way at 25 MHz, and the least setup slack is 23.7 ns
+  (``scan_out[7:0]``, slow corner).
+- Every input is expected to be driven by a cell like ``sky130_fd_sc_hd__buf_4``, and every output sees 20 fF.
 
-Power
------
+Resets
+------
 
-The block has no supply pins of its own below met5. Its met5 straps run east to west across the whole block, and
-the top's grid must meet them at their west and east ends. ``signoff/cfr_power.toml`` lists those feed points, and the
-static drop limit of 3% per rail was checked with them as the only sources. The drop limits of the block and the top
-add, so the top's own drop budget must leave room for the block's figure in the run table.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and are released through a two-flop synchronizer in each domain.
+Each must stay low for at least 40 ns (Calcite-CFR interface, Resets), and both are held high through scan shift.
+The constraints bound their paths to one ``core_clk`` period (9.3006 ns) by set_max_delay, which leaves 2.873 ns of
+slack on ``reg_rst_n`` and 6.365 ns on ``core_rst_n`` at the slow corner. The views carry these paths as setup arcs
+against both clocks, which the check does not compare. The chip should time both resets as asynchronous inputs,
+bounded as here, and not by these arcs.
+
+Supply
+------
+
+The block has no supply pins below met5. Its met5 straps run west to east across the block, 3.20 um wide at a pitch
+of 27.20 um, and the chip's grid must meet them at both ends. Each end is a pin shape 4 um long in the LEF, with the
+source point of sign-off (``signoff/cfr_power.toml``) at its centre.
+
+.. list-table:: Feed points (layout of runs 007 and 008, ``make handoff-report``)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - west end (x, um)
+     - east end (x, um)
+     - y of the straps (um)
+   * - VPWR
+     - 64
+     - 31.86 to 35.86
+     - 2,607.76 to 2,611.76
+     - 32.64 to 1,746.24
+   * - VGND
+     - 65
+     - 18.29 to 22.29
+     - 2,621.33 to 2,625.33
+     - 19.04 to 1,759.84
+
+The block draws 317.7 mW on the workload at 107.52 MHz (tt 25 C), 176 mA at 1.8 V, or 1.4 mA a feed point on
+average (run 007). With the feed points as the only sources its static drop is 0.48% (8.71 mV) on VPWR and 0.40%
+(7.25 mV) on VGND (run 007). The drops of the block and the chip add against the 3% limit per rail, so the chip's
+grid may take at most 2.52% on VPWR and 2.60% on VGND up to these points.
 
 Scan
 ----
 
-Nine chains: 0 to 7 on core_clk (about 2,430 flip-flops each) and 8 on reg_clk (83). In shift mode ``test_mode`` and
-``scan_en`` are high, both clocks run at 25 MHz and both resets are held high. ``scan_out`` is low while ``test_mode``
-is low. The chain order of the last build is in ``build/cfr/pnr/scan_chains.txt``.
+In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz and both resets are held high.
+``scan_out`` is low while ``test_mode`` is low. The order of the flops is in ``cfr_scan_chains.txt``.
+
+.. list-table:: Scan chains (layout of runs 007 and 008, ``make handoff-report``)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan in and out
+     - flops
+   * - 0, 2, 5
+     - core_clk
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 2,733 each
+   * - 1, 3, 4, 6, 7
+     - core_clk
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 2,734 each
+   * - 8
+     - reg_clk
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - 83
+
+SRAM estimates
+--------------
+
+The SRAMs have a typical view only. Inside the block their timing is scaled by the kit cells' slow-to-typical delay
+ratio (2.2 late and 0.6 early, with the 5% on-chip variation on top), and their power is the 8 and 6 mW of the
+specification. Every figure that touches an SRAM is therefore an estimate: the views' minimum period of
+``core_clk``, the block's internal slack, its power, current and IR drop. The port arcs start or end at flip-flops
+and contain no SRAM arc.
+
+The view check
+--------------
+
+``scripts/check_views.py`` holds the hand-off folder to the layout. It checks that:
+
+- the LEF's outline and every signal pin (layer, shape, place and direction) equal the final DEF's, and that the
+  supply pins lie on met5 at the ends of the DEF's straps, each around exactly one source point of sign-off.
+- every port of the three netlists is in the LEF and in each timing view with the same direction, and the netlists'
+  instance counts match the DEF.
+- each timing view's setup, hold and clock-to-output arcs at no slew and no load agree with the block's own timing
+  from the same session (the ``.ports`` file) within 25 ps, and no port arc of a view lacks a measured path.
+- the SPEF files are the layout's, the SDC are the constraints' own with all that they source, the scan chain
+  flops are in the netlist, and the GDS holds the SRAMs under their kit names and a label for every DEF pin.
+
+A view that cannot be read fails the check. The tolerance of 25 ps comes from the views of the layout of runs 007
+and 008, as ``make handoff`` prints them. Setup and hold agree with the block to 0.1 ps and the early
+clock-to-output to 1.1 ps. The late clock-to-output of the views is up to 13.2 ps longer than the block's at the
+slow corner (8.1 ps at typical, 3.3 ps at fast), so 25 ps leaves about twice that. A slow view written from the
+typical corner's SPEF differed from the block by up to 0.40 ns, and a view of another corner differs by
+nanoseconds, so both fail.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make handoff``
+     - builds the layout where it is out of date, every view in ``build/cfr/handoff/``, and runs the view check
+   * - ``make handoff-report``
+     - the same, and prints the pin table, clock insertion, port budgets and scan chains of these notes
+   * - ``make final``, ``make gds``
+     - the routed database, DEF, netlist and GDS in ``build/cfr/pnr/``
+
+With the layout up to date, ``make handoff`` takes about 70 s at four threads: one session for the abstract and
+netlists, six for the timing views and 18 s for the check.

@@ -138,19 +138,4 @@ cfr_EQUIV_NETLIST = $(BUILD_DIR)/final.v
 CHECK_STAGE = final
 CHECK_NETLIST = $(BUILD_DIR)/final.v
 
-# HAND-OFF VIEWS
-# GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC, for the chip's integration.
-HANDOFF_DIR = $(dir $(BUILD_DIR))handoff
-HANDOFF_CORNERS = slow typical fast
-.PHONY: handoff
-handoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/cfr/handoff.tcl
-	mkdir -p $(HANDOFF_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	    $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/cfr/handoff.tcl \
-	        > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	    cp $(BUILD_DIR)/final_$$corner.spef $(HANDOFF_DIR)/cfr_$$corner.spef; \
-	done
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/cfr.gds
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/cfr.v
-	cp constraints/cfr_func.sdc constraints/cfr_shift.sdc constraints/cfr_common.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+include flow/handoff.mk
