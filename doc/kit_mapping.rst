@@ -4,7 +4,8 @@ Kit mapping
 The RTL names kit cells in one place only, a thin layer of wrappers with the same module names and ports for both
 kits. ``rtl/kit/sky130/`` holds the sky130 versions and ``rtl/kit/ihp/`` the IHP SG13G2 ones, and the file list
 (``rtl/cfr_sky130.f`` or ``rtl/cfr_ihp.f``) selects the kit. All other logic is mapped by synthesis, which infers no
-clock gates and no latches of its own.
+clock gates and no latches of its own. The only clock cells outside the wrappers are the clock tree buffers, which
+the layout inserts.
 
 Wrappers
 --------
@@ -60,18 +61,18 @@ Memories
      - size (um)
    * - delay line
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 683 x 417
+     - 683.1 x 416.5
      - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 685 x 220
+     - 685.5 x 219.8
    * - pulse table
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 480 x 398
+     - 479.8 x 397.5
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - 703 x 137
+     - 702.8 x 137.0
 
-The sky130 macros have one read-write port and one read port, with active-low selects. The IHP macros have two
-read-write ports with active-high enables, a bit mask and a BIST port each. Both ports of every macro are clocked by
-``core_clk``.
+The sizes are those of each macro's LEF view in its kit. The sky130 macros have one read-write port and one read
+port, with active-low selects. The IHP macros have two read-write ports with active-high enables, a bit mask and a
+BIST port each. Both ports of every macro are clocked by ``core_clk``.
 
 .. list-table:: cfr_sram_512x32 pins
    :header-rows: 1
@@ -148,23 +149,33 @@ Read timing
 ~~~~~~~~~~~
 
 Both kits latch address, data and enables at the rising edge e, and a word written at e is seen by reads latched at
-e+1 or later. They differ in when read data appears:
+e+1 or later. The sky130 macros write at the falling edge after e (the kit's Verilog model), the IHP macros at e.
+They differ most in when read data appears. The figures below are the clock-to-data delays of each macro's Liberty
+view, over the view's whole table of clock slew and load.
 
 .. list-table::
    :header-rows: 1
 
-   * - kit
-     - write
-     - read data
-     - from the views
-   * - sky130
-     - at the falling edge after e
-     - after the falling edge after e
-     - 0.34 to 0.53 ns after the falling edge, typical view only
-   * - IHP
-     - at e
-     - after e
-     - 5.32 ns (256x32) and 6.62 ns (512x32) after e, slow corner (1.08 V, 125 C)
+   * - wrapper
+     - kit
+     - read data valid
+     - Liberty view
+   * - cfr_sram_512x32
+     - sky130
+     - 0.38 to 0.53 ns after the falling edge after e
+     - sky130A sky130_sram_macros, sky130_sram_2kbyte_1rw1r_32x512_8, TT 1.8 V 25 C (the only corner)
+   * - cfr_sram_256x32
+     - sky130
+     - 0.34 to 0.48 ns after the falling edge after e
+     - sky130A sky130_sram_macros, sky130_sram_1kbyte_1rw1r_32x256_8, TT 1.8 V 25 C (the only corner)
+   * - cfr_sram_512x32
+     - IHP
+     - 6.45 to 6.86 ns after e (2.35 to 2.51 ns at the fast corner)
+     - ihp-sg13g2 sg13g2_sram, RM_IHPSG13_2P_512x32_c2_bm_bist, slow 1.08 V 125 C and fast 1.32 V -55 C
+   * - cfr_sram_256x32
+     - IHP
+     - 5.15 to 5.57 ns after e (1.87 to 2.03 ns at the fast corner)
+     - ihp-sg13g2 sg13g2_sram, RM_IHPSG13_2P_256x32_c2_bm_bist, slow 1.08 V 125 C and fast 1.32 V -55 C
 
 At cycle level the two are the same: read data for a read latched at e is captured by a register at e+1. On sky130
 that register has half a cycle less its clock-to-output, so every read port drives a register at the macro's pins
@@ -181,41 +192,59 @@ Clock and reset cells
    :header-rows: 1
 
    * - use
+     - wrapper
      - sky130 cell
      - IHP cell
      - pins (the same in both)
    * - clock gate
+     - cfr_clock_gate
      - sky130_fd_sc_hd__sdlclkp_4
      - sg13g2_slgcp_1
      - CLK, GATE, SCE, GCLK
    * - synchronizer and reset flop
+     - cfr_sync, cfr_reset_sync
      - sky130_fd_sc_hd__dfrtp_1
      - sg13g2_dfrbpq_1
      - CLK, D, RESET_B, Q
    * - reset bypass mux
+     - cfr_reset_sync
      - sky130_fd_sc_hd__mux2_1
      - sg13g2_mux2_1
      - A0, A1, S, X (X = A1 when S is high)
    * - clock tree buffers
-     - sky130_fd_sc_hd__clkbuf_1 to _16
-     - sg13g2_buf_1 to _16
+     - none, inserted by the layout
+     - sky130_fd_sc_hd__clkbuf_4, sky130_fd_sc_hd__clkbuf_8, sky130_fd_sc_hd__clkbuf_16
+     - none
      - A, X
-   * - clock tree inverters
-     - sky130_fd_sc_hd__clkinv_1 to _16
-     - sg13g2_inv_1 to _16
-     - A, Y
 
 Both clock gates hold GATE OR SCE in a latch that is open while CLK is low and give GCLK = CLK AND latch. SCE is
-tied to ``scan_en``, so every gate is open during scan shift. We use the strongest sky130 gate for every instance
-because the largest loads behind one gate are a generator (about 510 flip-flops) and the register file (115). The
-clock tree is built below each gate. IHP offers a single drive strength.
+tied to ``scan_en``, so every gate is open during scan shift. The wrapper uses the strongest sky130 gate because the
+largest loads behind one gate are a generator (548 flip-flops in the synthesized netlist) and the register file
+(115). The clock tree is built below each gate. IHP offers a single drive strength.
 
-The IHP kit has no dedicated clock buffers, so the plain buffers and inverters are its equivalents. The IHP reference
-is synthesized only and gets no clock tree, so these rows matter only for sky130.
+The layout's timing repair after the clock tree may resize a kit cell within its family. In the layout of runs 007
+and 008, 17 clock gates are still sdlclkp_4, 12 are sdlclkp_2 and 2 are sdlclkp_1 (the register file's and that of
+one stage 2 generator). The scan swap replaces the synchronizer flops with their scan twin
+(``sky130_fd_sc_hd__sdfrtp_1``), two of which were then resized to ``sdfrtp_2``, and the core reset's bypass mux
+became ``mux2_2``. Instance names stay the same.
+
+The clock tree buffers are the ones that the layout settings give the tree builder, with ``clkbuf_16`` at each
+root. The final netlist of runs 007 and 008 has 2,211 clkbuf_4, 801 clkbuf_8 and 686 clkbuf_16 on its clock nets
+and no inverter. The IHP reference is synthesized only and gets no clock tree. Its synthesis script names no clock
+buffer, and the reference netlist has nothing on its clock nets but the 31 clock gates, so the row has no IHP cell.
+IHP SG13G2 has no dedicated clock buffer in any case.
 
 The synchronizer flop on IHP is the variant without the inverted output (``sg13g2_dfrbpq_1``), which avoids a
 dangling pin. Both flops have a scan twin (``sky130_fd_sc_hd__sdfrtp_1``, ``sg13g2_sdfrbpq_1``) for the scan swap.
 The bypass mux is a kit cell rather than inferred logic so that it survives synthesis as one named cell.
+
+Check
+-----
+
+``scripts/check_kit_mapping.py`` holds the tables above to the wrappers and the kits. Every wrapper in
+``rtl/kit/sky130/`` and ``rtl/kit/ihp/``, every kit cell that one instantiates and every macro pin that a wrapper
+port drives must appear here under its exact name, each cell and pin must exist in the kit's LEF views, and the clock
+tree row must name the buffers of the layout settings. The read timing figures are not checked by it.
 
 Simulation models
 -----------------

@@ -20,8 +20,8 @@ CELL_DEFINES = FUNCTIONAL UNIT_DELAY=\#1
 MACRO_MODELS = $(wildcard rtl/kit/sky130/model/sky130_sram_*.v)
 GATE_MODELS = $(addprefix --library ,$(CELL_MODELS) $(MACRO_MODELS)) $(addprefix --define ,$(CELL_DEFINES))
 
-.PHONY: checks check-scan check-xreset check-targets
-checks: check-scan check-xreset check-targets
+.PHONY: checks check-scan check-xreset check-targets check-kit-mapping
+checks: check-scan check-xreset check-targets check-kit-mapping
 
 # NETLIST OF THE LAYOUT
 $(CHECK_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl
@@ -45,3 +45,7 @@ check-xreset: $(NETLIST) $(CHECK_NETLIST)
 check-targets: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_CHAINS)
 	$(PYTHON) scripts/check_targets.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	    --limits signoff/cfr.limits.toml --planned $(PLANNED_CELLS)
+
+# KIT MAPPING
+check-kit-mapping:
+	$(PYTHON) scripts/check_kit_mapping.py --doc doc/kit_mapping.rst --kit-dir rtl/kit --settings flow/cfr/settings.tcl
