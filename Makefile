@@ -37,8 +37,11 @@ $(1)_BENCH_DATA := $$(call json_get,designs/$(1).json,bench.data)
 endef
 
 # KIT VIEWS
-# The sky130 SRAM views limit address and mask pins to 0.04 ns, which no cell meets. The flow reads a run-time copy
-# without that limit, and the SDC sets one in its place.
+# The sky130 SRAM views limit address and mask pins to 0.04 ns, which no cell meets, and leave the data and enable
+# pins at their 0.5 ns default. The run-time copy holds every SRAM input but the clocks to the limit that the
+# specification derives from a driver beside the pins. The limit stands here, since the SDC can set a transition
+# limit on ports, clocks and the design, not on the pins of a cell.
+SRAM_INPUT_SLEW_NS = 0.20
 SKY130_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SKY130_SRAM_LIBS = $(foreach macro,$(SKY130_SRAMS),$(BUILD)/kit/$(macro)_TT_1p8V_25C.lib)
 IHP_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
@@ -46,8 +49,10 @@ IHP_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_25
 
 $(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' \
+	    -e '/^ *\(bus(\(addr[01]\|wmask0\|din0\))\|pin(\(csb[01]\|web0\))\) *{/a\        max_transition : $(SRAM_INPUT_SLEW_NS);' $< > $@
 	! grep -q 'max_transition *: *0\.04' $@
+	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW_NS);' $@) -eq $$(grep -c '^ *\(bus(\(addr[01]\|wmask0\|din0\))\|pin(\(csb[01]\|web0\))\) *{' $<)
 
 # DESIGNS
 $(eval $(call design_files,cfr))
@@ -108,13 +113,13 @@ signoff-ci:
 	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS),coverage,mutants --out $(BUILD)/signoff/cfr.ci
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp.ci
 
-signoff: $(SIGNOFF_LAYOUT) synth-ihp checks
+signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr.toml
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only design,bench,size,gatesim
 
 # CI
 # Every step runs, also after a failure, and its log stays in build/ci. The last line counts them.
-CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks
+CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci

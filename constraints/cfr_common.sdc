@@ -27,8 +27,8 @@ if {$kit eq "sky130"} {
 }
 
 # ELECTRICAL
-# The run-time copy of the sky130 SRAM views drops their 0.04 ns limit on address and mask pins, which no cell meets,
-# so those pins fall back to the views' own default of 0.5 ns. Every other pin keeps its Liberty limit.
+# The run-time copy of the sky130 SRAM views holds their address, mask, data and enable pins to 0.20 ns in place of
+# the views' 0.04 ns, which no cell meets. Every other pin keeps its Liberty limit.
 # A block timing view is written without the driving cell, which names one corner's library.
 if {![info exists ::env(CFR_TIMING_VIEW)]} {
     set_driving_cell -lib_cell [lindex $port_driver 0] -pin [lindex $port_driver 1] [all_inputs]

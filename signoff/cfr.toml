@@ -39,12 +39,6 @@ lef = "build/cfr/pnr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["rtl/kit/sky130/model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# The SRAM views limit their address and mask pins to 0.04 ns, which no cell of the kit meets. The SDC sets the
-# views' own default of 0.5 ns in its place.
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "0.04 ns limit of the SRAM views, met by no kit cell; held to the SDC's 0.5 ns"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

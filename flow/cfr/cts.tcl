@@ -13,8 +13,13 @@ if {[llength $clock_tree_options] == 0} {
     set_max_transition -clock_path $clock_slew_aim [all_clocks]
 }
 estimate_parasitics -placement
+set cells [logic_cells $block]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+set cells [report_growth $block cts "the clock trees" $cells]
+foreach clock {core_clk reg_clk} {
+    report_clock_structure $block cts $clock $clock_gate_pattern
+}
 
 # PORT BUDGETS
 # The port delays count from the mean arrival at the registers, which exists only now.
@@ -25,7 +30,9 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+set cells [report_growth $block cts "setup repair" $cells]
 repair_timing -hold -hold_margin $hold_margin
+set cells [report_growth $block cts "hold repair" $cells]
 
 # DETAILED PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1

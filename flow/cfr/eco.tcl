@@ -44,9 +44,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    set cells [logic_cells $block]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set cells [report_growth $block eco "slew and load repair" $cells]
     repair_timing -setup -setup_margin $eco_setup_margin
+    set cells [report_growth $block eco "setup repair" $cells]
     repair_timing -hold -hold_margin $eco_hold_margin
+    set cells [report_growth $block eco "hold repair" $cells]
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -84,7 +88,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1
     if {[check_antennas] > 0} {
+        set cells [logic_cells $block]
         repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+        set cells [report_growth $block eco "antenna repair" $cells]
         global_connect
         detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer \
             -top_routing_layer $top_layer -verbose 1

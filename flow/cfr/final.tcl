@@ -39,13 +39,8 @@ report_corner_timing final $reports/final_timing.rpt
 # SLACK GATE
 # Negative setup or hold slack, or slew, load and fanout misses, stop the flow unless signoff/pending lists the
 # slack or electrical check of this block.
-set pending_file [file join [file dirname $flow_dir] signoff pending]
-set pending_rows {}
-if {[file exists $pending_file]} {
-    set pending_rows [split [read [open $pending_file]] "\n"]
-}
-set slack_pending [expr {[lsearch -regexp $pending_rows {^cfr:slack}] >= 0}]
-set electrical_pending [expr {[lsearch -regexp $pending_rows {^cfr:electrical}] >= 0}]
+set slack_pending [pending_listed {^cfr:slack}]
+set electrical_pending [pending_listed {^cfr:electrical}]
 set negative {}
 foreach corner $timing_corners {
     foreach side {max min} {
@@ -62,6 +57,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
     + [sta::max_fanout_violation_count]}]
 if {$electrical > 0 && !$electrical_pending} {
     error "final: $electrical slew, load or fanout violations not listed in signoff/pending"
+}
+report_macro_input_slew final $timing_corners $sram_input_pins
+foreach clock {core_clk reg_clk} {
+    report_clock_structure $block final $clock $clock_gate_pattern
 }
 set clock_report $reports/final_clocks.rpt
 report_clock_skew > $clock_report

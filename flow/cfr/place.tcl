@@ -12,6 +12,8 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Ports get a buffer each, ties one cell per load, and slew, load and fanout are repaired. scan_en reaches every
 # flop, so this is also what builds its buffer tree.
 estimate_parasitics -placement
+set cells [logic_cells $block]
+puts "place: [lindex $cells 0] logic cells after global placement"
 buffer_ports
 # scan_out is constant while test_mode is held low, so buffer_ports passes it by. Sign-off wants a buffer at every
 # port that switches, so each scan_out port gets one here.
@@ -21,13 +23,17 @@ foreach port [get_ports $scan_out_port*] {
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer -buffer_name scan_out_buffer \
         -net_name scan_out_net -location $location
 }
+set cells [report_growth $block place "port buffers" $cells]
 repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/LO]
 repair_tie_fanout -separation 1 [get_lib_pins */$tie_cell/HI]
+set cells [report_growth $block place "tie cells" $cells]
 repair_design
+set cells [report_growth $block place "slew, load and fanout repair" $cells]
 
 # TIMING REPAIR
 # Setup at the slow corner with ideal clocks. Hold waits for the clock tree.
 repair_timing -setup -setup_margin $place_setup_margin
+set cells [report_growth $block place "setup repair" $cells]
 
 # DETAILED PLACEMENT
 # conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on both sides.

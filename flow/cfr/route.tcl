@@ -13,25 +13,42 @@ set reports $::env(BUILD_DIR)/reports
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $route_iterations -verbose
+puts "route: [count_congestion $reports/route_congestion.rpt] gcell edges over capacity after global routing"
 estimate_parasitics -global_routing
 report_corner_timing global_route $reports/global_route_timing.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Cells that repair adds or moves are legalized and their nets routed again in the same session.
 global_route -start_incremental
+set cells [logic_cells $block]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set cells [report_growth $block route "slew and load repair" $cells]
 repair_timing -setup -setup_margin $setup_margin
+set cells [report_growth $block route "setup repair" $cells]
 repair_timing -hold -hold_margin $hold_margin
+set cells [report_growth $block route "hold repair" $cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt \
+    -congestion_iterations $route_iterations
+
+# OVERFLOW GATE
+# Detailed routing starts only from a global route with no edge over capacity, unless signoff/pending lists the
+# overflow.
+set overflow [count_congestion $reports/route_congestion_repair.rpt]
+puts "route: $overflow gcell edges over capacity before detailed routing"
+if {$overflow > 0 && ![pending_listed {^overflow\s}]} {
+    error "route: global routing leaves $overflow gcell edges over capacity, not listed in signoff/pending"
+}
 global_connect
 estimate_parasitics -global_routing
 report_corner_timing repair $reports/repair_timing.rpt
 
 # ANTENNAS
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+set cells [report_growth $block route "antenna repair" $cells]
 global_connect
 check_placement
 

@@ -94,6 +94,16 @@ set scan_out_gate sky130_fd_sc_hd__and2_1
 set scan_chains {core_clk 8 reg_clk 1}    ;# clock and chain count, in chain order
 set scan_first_stage_pattern {u_meta$}
 
+# ADDRESS DRIVERS
+# Each pulse table's port 0 address multiplexer and the registers behind it are held in a region beside its pins,
+# reaching this far from the halo and this far beyond the pins along the edge. The enables stay out: their select
+# comes from the register file and fans out to all six tables, and held at the pins it cost 0.2 ns of setup.
+set address_pin_pattern {^addr0}
+set address_driver_depth 2               ;# logic levels back from the pins
+set address_region_depth 30.0
+set address_region_reach 15.0
+set sram_input_pins {*u_macro/addr* *u_macro/wmask* *u_macro/din* *u_macro/csb* *u_macro/web*}
+
 # PLACE
 set place_density 0.60                   ;# global placement spreads cells to this density at most
 set region_limit 0.60                    ;# region budget at the first placement
@@ -121,21 +131,27 @@ set report_corners {slow typical fast}
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# Sign-off holds register clock pins to 150 ps at the typical corner. The tree is built to that limit at the slow
-# corner, and aims 15 ps under it to leave room for the routed wires.
+set clock_gate_pattern {__s?dlclkp_}
+# Sign-off holds register clock pins to 150 ps at the typical corner, the reports to the same figure. The slow corner
+# gives 1.6 times the typical slew (0.137 against 0.086 ns in run 007), and routing adds about a quarter at the
+# slow corner, so the tree aims at 0.17 ns there for about 0.13 ns at the typical corner once routed.
 set clock_slew_limit 0.150
-set clock_slew_aim 0.135
-set clock_skew_limit 0.200
+set clock_slew_aim 0.170
+set clock_skew_limit 0.150
 set setup_margin 0.0
 # Hold is repaired with margin on estimated wires, which read every corner with the slow corner's RC and so make
-# early paths look longer than the fast corner's extraction will.
+# early paths look longer than the fast corner's extraction will. Repaired on extracted wires in the ECO stage
+# instead, the same sign-off hold took twice the hold cells (run 009).
 set hold_margin 0.150
 
 # ROUTE
 # Global routing capacity kept back for the detailed router, by layer. Before the channel blockages 0.45, 0.35, 0.1
-# and 0.1 overflowed by 23,700 tracks and these values by 6,900, nearly all in the channels. With them the detailed
-# router closes with no violation in five passes.
-set route_layer_adjustments {met1 0.30 met2 0.10 met3 0.05 met4 0.0}
+# and 0.1 overflowed by 23,700 tracks and 0.30, 0.10, 0.05 and 0 by 6,900, nearly all in the channels. With the
+# blockages those left 46 to 216 gcell edges over capacity in the north band, where met1 and met3 carry the band's
+# own wires and the register port's, and these values 4 (run 009). The detailed router still closes with no
+# violation.
+set route_layer_adjustments {met1 0.15 met2 0.0 met3 0.0 met4 0.0}
+set route_iterations 100                 ;# rounds of overflow removal in global routing
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30                    ;# percent kept under the antenna ratio limits
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -179,3 +179,126 @@ proc count_wiring_faults {stage} {
     }
     return $faults
 }
+
+# CELL GROWTH
+# Logic cells (fill, taps and macros left out) and their area, so that each stage can log what one step added.
+proc logic_cells {block} {
+    global fill_cells tap_cell
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || $name eq $tap_cell
+                || [lsearch -exact $fill_cells $name] >= 0} {
+            continue
+        }
+        incr count
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [list $count [expr {$area / $dbu / $dbu}]]
+}
+
+proc report_growth {block stage step before} {
+    lassign $before count area
+    lassign [logic_cells $block] now now_area
+    puts [format "%s: %s added %d cells (%.0f um2), %d logic cells" $stage $step [expr {$now - $count}] \
+        [expr {$now_area - $area}] $now]
+    return [list $now $now_area]
+}
+
+# CLOCK TREE STRUCTURE
+# Levels from the clock port to the registers, buffers and gates at each, and the gates' copies.
+proc report_clock_structure {block stage clock gate_pattern} {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set level 0
+    set buffers 0
+    set gates 0
+    set deepest 0
+    while {[llength $nets] > 0} {
+        incr level
+        set next {}
+        set sinks 0
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set output [$inst getFirstOutput]
+                set gate [regexp $gate_pattern [$master getName]]
+                if {![$master isBlock] && (!([$master isSequential]) || $gate) && $output ne "NULL"
+                        && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                    if {$gate} {
+                        incr gates
+                    } else {
+                        incr buffers
+                    }
+                } else {
+                    incr sinks
+                }
+            }
+        }
+        if {$sinks > 0} {
+            set deepest $level
+        }
+        set nets $next
+    }
+    puts "$stage: $clock tree of $buffers buffers and $gates gates, sinks up to $deepest levels below the port"
+}
+
+# SRAM INPUT SLEW
+# The worst transition at the SRAMs' address, mask, data and enable inputs at each corner.
+proc report_macro_input_slew {stage corners pin_pattern} {
+    foreach corner $corners {
+        set worst 0.0
+        set worst_pin ""
+        foreach pin [get_pins $pin_pattern] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+            if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+                error "$stage: no slew read at [get_full_name $pin]"
+            }
+            if {max($rise, $fall) > $worst} {
+                set worst [expr {max($rise, $fall)}]
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts [format "%s: %s corner, SRAM input slew at most %.3f ns (%s)" $stage $corner $worst $worst_pin]
+    }
+}
+
+# CONGESTION
+# Gcell edges that a global routing report lists over their capacity. The router writes the report only when some
+# edge is over capacity, so the stage deletes it before each global route, and a missing report counts none.
+proc count_congestion {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set edges 0
+    set file [open $report_file]
+    while {[gets $file line] >= 0} {
+        incr edges [string match "violation type:*" $line]
+    }
+    close $file
+    return $edges
+}
+
+# PENDING ITEMS
+# Whether signoff/pending has a row that matches the pattern.
+proc pending_listed {pattern} {
+    global flow_dir
+    set pending_file [file join [file dirname $flow_dir] signoff pending]
+    if {![file exists $pending_file]} {
+        return 0
+    }
+    set file [open $pending_file]
+    set rows [split [read $file] "\n"]
+    close $file
+    return [expr {[lsearch -regexp $rows $pattern] >= 0}]
+}
