@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by reviewers who had no part in it. Each finding
 below was shown with a failing case worked through the plan, and the plan was changed before the RTL was written. A
-second review of the plan later added four cases (R2-1 to R2-4). Bench runs are named by their plusarg; the
+second review of the plan later added four cases (R2-1 to R2-4), and a review of the signed-off layout five more
+(R3-1 to R3-5). Bench runs are named by their plusarg; the
 testbench and its runs are described in the verification notes.
 
 .. list-table::
@@ -133,3 +134,41 @@ testbench and its runs are described in the verification notes.
        estimates.
      - the SDC's SRAM derate (``constraints/cfr_common.sdc``) and the sign-off slack check at the slow corner
        (run 007, +0.294 ns worst)
+   * - R3-1
+     - medium
+     - The clock tree of run 007 had 3,698 buffers in 19 levels and 5.3 ns of insertion at the slow corner, longer
+       than a period, with 0.5 ns of skew, so the 5% OCV acts on long uncommon branches and hold repair pays for
+       the skew.
+     - The tree's slew aim is derived from sign-off's typical-corner limit (0.17 ns at the slow corner, was
+       0.135 ns), which halves the buffers. A hand-built trunk, top level and taps with gate copies was built and
+       measured and came out slower, since the tree builder balances each listed net on its own. The structure,
+       its targets and what bounds it are in the specification's clocking section.
+     - run 009 (trials, clock report lines) and the release run's clocks check
+   * - R3-2
+     - low
+     - Placement ends with 15% more cells than synthesis, with no breakdown, and hold is repaired with 0.150 ns of
+       margin on estimated wires.
+     - Every repair step logs the cells it adds. Hold repair moved to extracted wires took twice the hold cells for
+       the same sign-off hold, so the margin on estimates stays. The planned cell figure is corrected to what G = 3
+       gives.
+     - run 009 (three hold trials), the specification's cell count
+   * - R3-3
+     - medium
+     - No SDC limits the SRAM inputs, whose views' tables end at 0.04 ns, and the pulse tables' port 0 address is
+       driven from registers 400 to 700 um away through the table-access multiplexer.
+     - Address, mask, data and enable inputs are held to 0.20 ns, derived from a driver beside the pins, in the
+       run-time views. The multiplexer and the address registers are placed in a region beside the port 0 pins.
+     - run 009 (worst SRAM input slew at each corner) and the release run's electrical check
+   * - R3-4
+     - medium
+     - Global routing left 46 gcell edges over capacity before detailed routing in run 008, and the run table
+       recorded no overflow after run 005.
+     - Layer adjustments from the congestion map of the north band, more rounds of overflow removal, and a flow stop
+       on any edge over capacity that ``signoff/pending`` does not list. The run table gives overflow for every
+       routed run.
+     - run 009 (congestion trials) and the route stage of every later run
+   * - R3-5
+     - low
+     - The specification had no table of the region budget, and two regions of run 008 started above 60%.
+     - The table, generated from the first placement's region report, stands in the specification.
+     - ``scripts/region_table.py`` on the release run's report

@@ -281,6 +281,22 @@ Memories
 Both ports of every macro are clocked by ``core_clk``. The mapping to the IHP reference macros is in the kit mapping
 notes. The SRAM Liberty is typical only, so every SRAM timing figure is an estimate.
 
+SRAM inputs
+~~~~~~~~~~~
+
+The SRAM views limit the address and mask inputs to 0.04 ns, which no cell of the kit meets, and leave the data and
+enable inputs at their 0.5 ns default. Their timing tables end at 0.04 ns, so every figure above that is
+extrapolated. We hold every SRAM input but the clocks to what a driver beside the pins gives at the slow corner. A
+pin's 6.9 fF and up to about 40 um of wire make 15 fF, into which the kit's double-strength cells give 0.13 to
+0.16 ns at the slow corner (buf_2 0.13 ns, dfxtp_2 0.15 ns, mux2_2 0.16 ns) and the single-strength ones 0.23 to
+0.24 ns. The limit is 0.20 ns, so a single-strength driver or a longer wire is repaired. It stands in the flow's
+run-time copy of the views, since an SDC can limit the transition of ports, clocks and the whole design only.
+
+Each pulse table's port 0 address comes through the table-access multiplexer, which selects the register port's
+address during a table access. The multiplexer and the generator's address register behind it are placed in a
+region of rows beside the port 0 address pins, so a register and a short wire drive those pins as they do on
+port 1. The port 0 enables stay with the register file's select, which reaches all six tables.
+
 Clocks and modes
 ----------------
 
@@ -304,6 +320,54 @@ bypassed and every flip-flop is in one of nine scan chains. Chains 0 to 7 hold t
 Clock gates (a kit cell behind a wrapper, with its test enable on ``scan_en``) stop the generators while their slots
 are free, the counters while nothing counts and the register file between writes.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the west edge beside the west pulse table and reaches 21,889 sinks (registers, the 31 clock
+gates and the 20 SRAM clock pins) spread over the whole core. The tree builder carries it from the pin to the middle
+of the sinks and distributes it by a balanced binary tree to leaf buffers, each driving up to about 30 registers. The
+SRAM clock pins are sinks of the same tree and are balanced against the registers, so that every read register at
+their pins sees the clock with the macro. The clock gates stay where placement puts them, beside the enable logic,
+and their branches are balanced against the free ones. Copies of the gates among their registers made the tree
+longer in every trial (runs, record 009). The upper levels route on met3 and met4.
+
+The slew aim sets the tree's depth. Sign-off allows 150 ps at the register clock pins at the typical corner. The slow
+corner gives 1.6 times the typical slew on this tree and routing adds about a quarter, so the tree is built to
+0.17 ns at the slow corner, which gives about 0.115 ns at the typical corner once routed. A stage of the tree costs
+0.25 to 0.35 ns at the slow corner, and the farthest sinks need about 17 stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - basis
+   * - register clock pin slew, typical corner
+     - at most 0.150 ns
+     - sign-off's limit
+   * - levels from the port to the deepest sink
+     - 17
+     - binary tree over about 900 leaf buffers, plus the trunk
+   * - insertion delay, slow / typical / fast corner
+     - at most 5.7 / 3.2 / 2.1 ns
+     - 17 stages of 0.30 / 0.17 / 0.11 ns, plus wire
+   * - skew at the registers, slow corner
+     - at most 0.45 ns
+     - the tree builder's 0.15 ns and what routing adds (0.3 ns in runs 007 and 009)
+   * - registers at the ports, against their mean arrival
+     - within 2% of the period (186 ps)
+     - sign-off's clocks check
+   * - clock buffers
+     - about 1,600
+     - one leaf buffer per 20 to 30 registers
+   * - reg_clk insertion, slow corner
+     - at most 2.0 ns
+     - 83 sinks, five levels
+
+The measured figures of the release run stand in the README. Insertion stays above a period at the slow corner, so
+the 5% OCV acts on the uncommon branches, and hold repair pays for the skew. A shorter tree would need the stage
+count cut, which the tree builder did not reach here.
+
 Floorplan
 ---------
 
@@ -322,6 +386,37 @@ the first synthesis. Data flows west to east, stage 1 in the west half and stage
 
 Power comes in on met5 straps across the whole block, fed at their west and east ends, with met4 straps over the
 cells and met1 rails. Signals route on met1 to met4.
+
+Cell count
+~~~~~~~~~~
+
+The requirements planned about 86,000 cells and ten SRAMs as placed. The ten SRAMs fix G at 3, since only G = 3
+gives four delay lines and six pulse tables, and the function is neither padded nor cut to meet a cell figure. The
+planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis and about 103,000 placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cells
+     - run
+   * - planned by the requirements, as placed
+     - about 86,000
+     -
+   * - first synthesis (commit a5ede68)
+     - 90,338
+     - 001
+   * - synthesis at the RTL freeze (commit 3aea069), without the ten SRAMs
+     - 89,081
+     - 007
+   * - placed and routed (commit 7f8fd71, rebuilt unchanged at b26ecdf)
+     - 102,872
+     - 007, 008
+
+The placed count leaves out taps, fill and the SRAMs. It includes the clock tree (3,698 buffers), the cells of
+timing and hold repair, tie cells and 200 antenna diodes. G would go lower only if a count exceeded what one
+sign-off run can hold. The cell ceiling of the locked limits (172,000, twice the planned 86,000) is unaffected by
+the correction, and the placed count is 60% of it.
 
 Sizes
 ~~~~~
@@ -359,3 +454,55 @@ it. It is pinned in the flow's settings from then on.
 
 The bands outside the macro rows are 60 um high, the address channels 40 um and the capture channel 80 um wide. The
 macros' 10 um halos keep cells off their pins' edges.
+
+Region budget
+~~~~~~~~~~~~~
+
+The rows of the floorplan fall into fifteen regions: the south and north bands outside the macro rows, the west and
+east sides that hold the side tables, the centre inside the ring, and in each macro row the west end, the two
+address channels, the capture channel and the east end. No region may start above about 60% at the first placement
+(global placement after the scan swap, before any repair), because repair, the clock tree and hold buffers later
+add cells to the same rows, which must still route on met1 to met4. The layout settings hold the limit as
+``region_limit``.
+
+The table gives each region's row area, the area of the cells and taps whose centre lies in it, and their ratio.
+The unit columns give each unit's cells as a share of the region's rows, in percentage points, so that they add up
+to the region's utilization:
+
+- clip is the clip stage of both lanes.
+- stage 1 and stage 2 are the two cancellation stages, each with both lanes and its table logic.
+- registers are the register port and the register file.
+- other is the capture pipe, the input and output registers, the reset synchronizers and the cells at the top level.
+- taps are the tap cells.
+
+The regions report comes from ``make regions``, and ``scripts/region_table.py`` rewrites the table below from it.
+
+.. region budget table: generated by scripts/region_table.py from the first placement's regions report
+
+The table shows the first placement of runs 007 and 008 (commit b26ecdf), at 56.1% in total. The east side (60.5%)
+and the south end west (60.9%) start above the limit of 60%.
+
+.. table::
+
+   ==================  ==========  ===========  ===============  ====  =======  =======  =========  =====  ====
+   region              rows (um2)  cells (um2)  utilization (%)  clip  stage 1  stage 2  registers  other  taps
+   ==================  ==========  ===========  ===============  ====  =======  =======  =========  =====  ====
+   south band          122,217     71,622       58.6             6.8   28.1     19.5     0.0        2.2    1.9
+   north band          138,137     76,288       55.2             12.3  21.9     16.5     1.1        1.6    1.8
+   west side           210,764     125,186      59.4             47.0  9.5      0.0      0.0        1.3    1.7
+   east side           211,505     127,995      60.5             0.0   0.9      56.9     0.0        1.0    1.7
+   centre              1,254,404   748,862      59.7             0.1   31.8     23.7     2.0        0.4    1.7
+   south end west      16,670      10,147       60.9             50.8  1.9      0.0      0.0        7.1    1.1
+   south channel west  12,486      223          1.8              0.0   0.2      0.0      0.0        0.0    1.5
+   south capture       33,594      537          1.6              0.0   0.0      0.0      0.0        0.2    1.4
+   south channel east  12,486      390          3.1              0.0   0.0      1.6      0.0        0.0    1.6
+   south end east      17,053      10,177       59.7             0.0   8.4      49.9     0.0        0.2    1.1
+   north end west      16,670      9,249        55.5             52.5  1.9      0.0      0.0        0.0    1.1
+   north channel west  12,537      219          1.7              0.0   0.2      0.0      0.0        0.0    1.5
+   north capture       33,697      592          1.8              0.0   0.2      0.0      0.0        0.2    1.4
+   north channel east  12,537      195          1.6              0.0   0.0      0.0      0.0        0.0    1.6
+   north end east      17,053      8,219        48.2             0.0   0.0      47.1     0.0        0.0    1.1
+   total               2,121,811   1,189,902    56.1             6.7   23.0     22.7     1.2        0.8    1.7
+   ==================  ==========  ===========  ===============  ====  =======  =======  =========  =====  ====
+
+.. end of region budget table

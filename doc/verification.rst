@@ -175,7 +175,7 @@ that a port can show.
 Own checks
 ----------
 
-Three scripts cover what the bench and sign-off do not, each seen to fail on a broken input:
+These scripts cover what the bench and sign-off do not, each seen to fail on a broken input:
 
 - ``scripts/scan_shift.py`` shifts a pseudo-random stream, a walking one and all ones through the nine chains of a
   netlist (25 MHz, ``test_mode`` and ``scan_en`` high) and reads ``scan_out`` at each chain's length, and checks that
@@ -184,5 +184,11 @@ Three scripts cover what the bench and sign-off do not, each seen to fail on a b
   after both resets, and each alone, no control output is X and ``out_data`` is zero while ``out_valid`` is low.
 - ``scripts/check_targets.py`` counts the placed cells against the ceiling and traces each capture-bus bit through
   exactly three flip-flops.
+- ``scripts/check_kit_mapping.py`` holds the kit mapping notes to the wrappers in ``rtl/kit``: every wrapper and
+  every kit cell that it instantiates has its row, with the right cell names and macro pins, and the clock buffers
+  are those of the layout settings. It does not check the read timing figures.
+- ``scripts/check_views.py`` holds the hand-off views to the final layout: the LEF's pins and outline equal the
+  DEF's, every port of the netlist is in the LEF and in each timing view, and the views' setup, hold and
+  clock-to-output at the port registers agree with the block's own timing in the same session within 25 ps.
 
-``make checks`` runs all three on the final netlist.
+``make checks`` runs the first four on the final netlist; ``make handoff`` ends with the fifth.
