@@ -5,9 +5,37 @@ A review of the signed-off block (runs 007 and 008) raised five findings: the cl
 added after synthesis, the SRAM input slew and the pulse-table address drivers, global-routing overflow, and the
 missing region budget table. Each was taken to its cause in trial runs of the whole flow on the working tree, judged
 at placement, clock tree and global route, and the settings that the next release run builds were chosen from them.
-The trials are named 009a to 009h below. Trials of the clock tree alone started from the placement of run 008. The
+The trials are named 009a to 009j below; 009i has the settings that the release run builds. Trials of the clock tree alone started from the placement of run 008. The
 flow logs now give the cells that each repair step adds, the clock tree's levels and buffers, the gcell edges over
 capacity before detailed routing and the worst SRAM input slew at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what changed against the one before
+   * - 009a
+     - all first fixes: gate copies, slew aim 0.20 ns, hold margins 0.08 and 0.135 ns, port 0 address and enables
+       held by the pins
+   * - 009b
+     - no gate copies
+   * - 009c
+     - slew aim back at 0.135 ns, to compare trees on the new placement
+   * - 009d
+     - slew aim 0.17 ns, only the address held by the pins, layer adjustments 0.15, 0.05, 0, 0
+   * - 009e
+     - as 009d with the enables held by the pins again
+   * - 009f
+     - as 009d with hold margins 0.150 and 0.050 ns and met2 at 0
+   * - 009g
+     - as 009f with hold margins 0.120 and 0.135 ns
+   * - 009h
+     - as 009f with 40 um channel mouth blockages; stopped at global routing, where the router wrote no congestion
+       report for zero overflow and the stage could not read one (a missing report now counts none)
+   * - 009i
+     - as 009f with 100 rounds of overflow removal
+   * - 009j
+     - as 009i with 40 um channel mouth blockages
 
 Two inputs changed for every trial. The run-time copy of the SRAM views now holds their address, mask, data and
 enable pins to 0.20 ns (see below), which also reran synthesis; the netlist came out byte for byte the same. The
@@ -52,6 +80,13 @@ estimated wires, and a group buffer driving its taps 0.9 ns.
    * - same with 28 taps and delay buffers ahead of early tap trees, eight rounds
      - 6.46 to 6.94
      - about 2,700
+   * - hand-built trunk, root and three levels of four branches to 65 taps of 285 to 350 sinks, 97 gate copies
+       (placement of 009f)
+     - 4.21 to 5.68
+     - 3,286
+   * - same, then six rounds of delay buffers behind the early leaf nets
+     - 5.45 to 6.18
+     - 4,327
    * - hand-built trunk to the root only, tree builder below it
      - 8.92 to 11.62 (gates left unbuilt)
      -
@@ -191,9 +226,13 @@ table of the north row.
      - 10
 
 In the whole flow, 0.15, 0.05, 0 and 0 left 2 edges after global routing and 4 before detailed routing (009d), and
-met2 at 0 gave the same (009f). The four are vertical edges in the north-west channel and one at the capture
-channel's south mouth. The detailed router closes with no violation in every trial. The flow now stops before
-detailed routing on any edge over capacity unless ``signoff/pending`` lists the overflow.
+met2 at 0 gave the same (009f). Three of the four were vertical edges in the north-west channel, one track over
+each, and one at the capture channel's south mouth. The router had stopped its rounds of overflow removal early,
+once two rounds gained next to nothing. With 100 rounds asked for, 009i (the settings of 009f) reached 0 edges after
+global routing and 0 before detailed routing, with the same timing as 009f. Deeper soft blockages at the channel
+mouths (40 um, 009j) also reached 0 but left 0.109 ns of hold at the fast corner, under the 0.133 ns that sign-off's
++0.084 ns needs, and were not taken. The detailed router closes with no violation in every trial. The flow now stops
+before detailed routing on any edge over capacity unless ``signoff/pending`` lists the overflow.
 
 Region budget
 -------------

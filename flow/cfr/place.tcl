@@ -6,14 +6,14 @@ source $flow_dir/lib/report.tcl
 
 # TIMING-DRIVEN PLACEMENT
 # Starts from the first placement, so that the chains stitched on it stay short.
+set cells [logic_cells $block]
 global_placement -timing_driven -skip_initial_place -density $place_density
+set cells [report_growth $block place "timing-driven placement" $cells]
 
 # REPAIR
 # Ports get a buffer each, ties one cell per load, and slew, load and fanout are repaired. scan_en reaches every
 # flop, so this is also what builds its buffer tree.
 estimate_parasitics -placement
-set cells [logic_cells $block]
-puts "place: [lindex $cells 0] logic cells after global placement"
 buffer_ports
 # scan_out is constant while test_mode is held low, so buffer_ports passes it by. Sign-off wants a buffer at every
 # port that switches, so each scan_out port gets one here.
