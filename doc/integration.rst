@@ -10,8 +10,8 @@ Every figure below that comes from the layout is printed by one command, which r
 
    make handoff-report
 
-The figures were read from the layout of runs 007 and 008, whose final DEF is the same file, with the views built
-from it. The sign-off figures (power, IR drop) are those of run 007.
+The figures were read from the layout of run 010 (commit 39295a7), with the views built from it. The sign-off
+figures (power, IR drop) are those of the whole sign-off run on that layout.
 
 Views
 -----
@@ -68,7 +68,7 @@ The corners are ss 1.60 V 100 C (``ss_100C_1v60``), tt 1.80 V 25 C (``tt_025C_1v
 - The LEF has the signal pins with their antenna data, the supply pins on met5 at the strap ends, and obstructions
   that close met1 to met4 over the whole die but for a notch one routing pitch around each signal pin. On met5 only
   the straps are obstructions, and met5 between them is free.
-- ``cfr.v`` leaves out the taps and fill (the layout has no decap cells). ``cfr_physical.v`` holds all 291,955
+- ``cfr.v`` leaves out the taps and fill (the layout has no decap cells). ``cfr_physical.v`` holds all 289,643
   instances, and ``cfr_lvs.v`` holds them with their supply pins and has VPWR and VGND as ports.
 - Each timing view is written in a session of its own, one mode and one corner, from the mode's SDC without the
   ports' driving cell. A model written with several corners loaded can give the fast view the slow corner's
@@ -84,7 +84,7 @@ The die is 2,639.02 x 1,765.28 um with its origin at the lower left corner. Sign
 met2 (0.14 x 0.49 um) along the north and south edges and on met3 (0.80 x 0.30 um) along the west and east edges.
 Positions are pin centres.
 
-.. list-table:: Pins (layout of runs 007 and 008, ``make handoff-report``)
+.. list-table:: Pins (layout of run 010, ``make handoff-report``)
    :header-rows: 1
 
    * - port
@@ -174,7 +174,7 @@ delay to the earliest and the latest register (its clock tree paths), and the se
 register latency, from which the port budgets count. To align the block's registers with its own, the chip's tree
 must deliver each clock to the block's pin early by the mean figure.
 
-.. list-table:: Clock insertion in ns (layout of runs 007 and 008, ``make handoff-report``)
+.. list-table:: Clock insertion in ns (layout of run 010, ``make handoff-report``)
    :header-rows: 1
 
    * - corner
@@ -185,26 +185,26 @@ must deliver each clock to the block's pin early by the mean figure.
      - reg_clk max
      - reg_clk mean
    * - ss 1.60 V 100 C
-     - 4.956
-     - 5.334
-     - 5.080
-     - 1.887
-     - 1.977
-     - 1.932
+     - 4.835
+     - 5.251
+     - 4.981
+     - 1.544
+     - 1.632
+     - 1.573
    * - tt 1.80 V 25 C
-     - 2.725
-     - 2.944
-     - 2.806
-     - 1.053
-     - 1.107
-     - 1.081
+     - 2.658
+     - 2.912
+     - 2.751
+     - 0.863
+     - 0.912
+     - 0.879
    * - ff 1.95 V -40 C
-     - 1.801
-     - 1.948
-     - 1.869
-     - 0.708
-     - 0.740
-     - 0.725
+     - 1.762
+     - 1.915
+     - 1.830
+     - 0.572
+     - 0.605
+     - 0.583
 
 The views' setup and hold arcs carry the block's own 5% on-chip variation. Their delay arcs (clock tree paths and
 clock-to-output) are nominal, so the chip must apply its own cell-delay derate to them, and no check derate to the
@@ -214,7 +214,7 @@ The port budgets count from the mean clock arrival. The external delay is the ch
 rest of the period. The block uses that share less its worst setup slack, read in the functional mode at the slow
 corner. Hold slack is given at the fast corner, where it is least.
 
-.. list-table:: Port budgets, functional mode, ns (layout of runs 007 and 008, ``make handoff-report``)
+.. list-table:: Port budgets, functional mode, ns (layout of run 010, ``make handoff-report``)
    :header-rows: 1
 
    * - ports
@@ -228,66 +228,64 @@ corner. Hold slack is given at the fast corner, where it is least.
      - core_clk
      - 3.700
      - 5.601
-     - 2.997
-     - 2.603
-     - 0.028
+     - 3.105
+     - 2.495
+     - 0.164
    * - ``out_data``, ``out_valid``, ``out_phase``
      - core_clk
      - 4.200
      - 5.101
-     - 2.606
-     - 2.494
-     - 0.191
+     - 3.034
+     - 2.067
+     - 0.190
    * - ``cap_in_data``, ``cap_in_valid``, ``cap_in_frame``
      - core_clk
      - 4.600
      - 4.701
-     - 3.841
-     - 0.859
-     - -0.076
+     - 3.416
+     - 1.285
+     - 0.117
    * - ``cap_out_data``, ``cap_out_valid``, ``cap_out_frame``
      - core_clk
      - 4.600
      - 4.701
-     - 4.193
-     - 0.508
-     - 0.199
+     - 4.138
+     - 0.562
+     - 0.300
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 10.000
      - 10.000
-     - 4.182
-     - 5.818
-     - 0.127
+     - 4.021
+     - 5.979
+     - 0.129
    * - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 10.000
      - 10.000
-     - 5.180
-     - 4.820
-     - 0.614
+     - 4.454
+     - 5.546
+     - 0.676
    * - ``scan_in[7:0]``
      - core_clk
      - 2.325
      - 6.975
-     - 4.394
-     - 2.582
-     - 0.227
+     - 5.029
+     - 1.946
+     - 0.217
    * - ``scan_in[8]``
      - reg_clk
      - 5.000
      - 15.000
-     - 4.376
-     - 10.624
-     - 0.897
+     - 4.143
+     - 10.857
+     - 0.928
 
-- These slacks are read without a driving cell at the inputs, as the views are. ``cap_in_data`` then misses hold by
-  0.076 ns at the typical and fast corners and by 0.022 ns at the slow one, against the constraints' minimum input
-  delay of zero. Sign-off, which drives the inputs through a ``sky130_fd_sc_hd__buf_4``, passes it (hold slack
-  +0.084 ns for the whole block, run 007). The chip must therefore time the capture bus into the block against the
-  view's hold arcs with its own launch flops and wires, which any flop-to-port path meets by its clock-to-output.
+- These slacks are read without a driving cell at the inputs, as the views are, and against the constraints' minimum
+  input delay of zero. Hold is met this way at every port and corner. The least hold slack is 0.117 ns, on
+  ``cap_in_data`` at the fast corner.
 - ``scan_out`` and ``scan_en`` have no arcs in the functional mode, since ``test_mode`` and ``scan_en`` are held low
-  there. In the shift mode every port has 10 ns each way at 25 MHz, and the least setup slack is 23.7 ns
+  there. In the shift mode every port has 10 ns each way at 25 MHz, and the least setup slack is 24.4 ns
   (``scan_out[7:0]``, slow corner).
 - Every input is expected to be driven by a cell like ``sky130_fd_sc_hd__buf_4``, and every output sees 20 fF.
 
@@ -296,8 +294,8 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous and are released through a two-flop synchronizer in each domain.
 Each must stay low for at least 40 ns (Calcite-CFR interface, Resets), and both are held high through scan shift.
-The constraints bound their paths to one ``core_clk`` period (9.3006 ns) by set_max_delay, which leaves 2.873 ns of
-slack on ``reg_rst_n`` and 6.365 ns on ``core_rst_n`` at the slow corner. The views carry these paths as setup arcs
+The constraints bound their paths to one ``core_clk`` period (9.3006 ns) by set_max_delay, which leaves 5.102 ns of
+slack on ``reg_rst_n`` and 5.770 ns on ``core_rst_n`` at the slow corner. The views carry these paths as setup arcs
 against both clocks, which the check does not compare. The chip should time both resets as asynchronous inputs,
 bounded as here, and not by these arcs.
 
@@ -308,7 +306,7 @@ The block has no supply pins below met5. Its met5 straps run west to east across
 of 27.20 um, and the chip's grid must meet them at both ends. Each end is a pin shape 4 um long in the LEF, with the
 source point of sign-off (``signoff/cfr_power.toml``) at its centre.
 
-.. list-table:: Feed points (layout of runs 007 and 008, ``make handoff-report``)
+.. list-table:: Feed points (layout of run 010, ``make handoff-report``)
    :header-rows: 1
 
    * - net
@@ -327,10 +325,10 @@ source point of sign-off (``signoff/cfr_power.toml``) at its centre.
      - 2,621.33 to 2,625.33
      - 19.04 to 1,759.84
 
-The block draws 317.7 mW on the workload at 107.52 MHz (tt 25 C), 176 mA at 1.8 V, or 1.4 mA a feed point on
-average (run 007). With the feed points as the only sources its static drop is 0.48% (8.71 mV) on VPWR and 0.40%
-(7.25 mV) on VGND (run 007). The drops of the block and the chip add against the 3% limit per rail, so the chip's
-grid may take at most 2.52% on VPWR and 2.60% on VGND up to these points.
+The block draws 312.8 mW on the workload at 107.52 MHz (tt 25 C), 174 mA at 1.8 V, or 1.4 mA a feed point on
+average (run 010). With the feed points as the only sources its static drop is 0.46% (8.25 mV) on VPWR and 0.39%
+(6.99 mV) on VGND (run 010). The drops of the block and the chip add against the 3% limit per rail, so the chip's
+grid may take at most 2.54% on VPWR and 2.61% on VGND up to these points.
 
 Scan
 ----
@@ -338,7 +336,7 @@ Scan
 In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz and both resets are held high.
 ``scan_out`` is low while ``test_mode`` is low. The order of the flops is in ``cfr_scan_chains.txt``.
 
-.. list-table:: Scan chains (layout of runs 007 and 008, ``make handoff-report``)
+.. list-table:: Scan chains (layout of run 010, ``make handoff-report``)
    :header-rows: 1
 
    * - chains
@@ -381,12 +379,12 @@ The view check
 - the SPEF files are the layout's, the SDC are the constraints' own with all that they source, the scan chain
   flops are in the netlist, and the GDS holds the SRAMs under their kit names and a label for every DEF pin.
 
-A view that cannot be read fails the check. The tolerance of 25 ps comes from the views of the layout of runs 007
-and 008, as ``make handoff`` prints them. Setup and hold agree with the block to 0.1 ps and the early
-clock-to-output to 1.1 ps. The late clock-to-output of the views is up to 13.2 ps longer than the block's at the
-slow corner (8.1 ps at typical, 3.3 ps at fast), so 25 ps leaves about twice that. A slow view written from the
-typical corner's SPEF differed from the block by up to 0.40 ns, and a view of another corner differs by
-nanoseconds, so both fail.
+A view that cannot be read fails the check. The tolerance of 25 ps comes from the views of the layout of run 010,
+as ``make handoff`` prints them. Setup and hold agree with the block to 0.1 ps and the early clock-to-output to
+1.1 ps. The late clock-to-output of the views is up to 13.5 ps longer than the block's at the slow corner (8.2 ps at
+typical, 3.3 ps at fast), so 25 ps leaves about twice that. On the layout of runs 007 and 008, a slow view written
+from the typical corner's SPEF differed from the block by up to 0.40 ns. On that of run 010, the typical view put
+in place of the slow one differs by up to 4.08 ns. Both fail the check.
 
 Make targets
 ------------

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the full-size block (G = 3, ten SRAMs). Timing is the functional mode at the slow
 corner (ss, 1.60 V, 100 C) with ideal clocks and placement parasitics unless the stage says otherwise, with 0.28 ns of
-setup uncertainty and 5% OCV. Cell area counts standard cells without fill and taps. A record of each run that decided
-something stands beside this table.
+setup uncertainty and 5% OCV. Cell area counts standard cells without fill and taps. Overflow counts the gcell edges
+over capacity that global routing leaves before detailed routing, unless the row says otherwise. A record of each run
+that decided something stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ something stands beside this table.
      - +0.610 (routed)
      - 0.0
      - +0.131 (fast)
-     - 58
+     - 58 (edges short of tracks during global routing)
      - 0
      -
      - 1.29
@@ -81,7 +82,7 @@ something stands beside this table.
      - +0.538 (sign-off)
      - 0.0
      - +0.107 (sign-off)
-     -
+     - not recorded
      - 8 (npc.2)
      - 101,062
      - 1.26
@@ -92,7 +93,7 @@ something stands beside this table.
      - +0.294 (sign-off)
      - 0.0
      - +0.084 (sign-off)
-     -
+     - 46
      - 0
      - 102,872
      - 1.26
@@ -103,7 +104,7 @@ something stands beside this table.
      - +0.294 (sign-off)
      - 0.0
      - +0.084 (sign-off)
-     -
+     - 46
      - 0
      - 102,872
      - 1.26
