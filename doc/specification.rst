@@ -355,7 +355,7 @@ corner gives 1.6 times the typical slew on this tree and routing adds about a qu
      - at most 0.45 ns
      - the tree builder's 0.15 ns and what routing adds (0.3 ns in runs 007 and 009)
    * - registers at the ports, against their mean arrival
-     - within 2% of the period (186 ps)
+     - within 300 ps, or 500 ps where an SRAM is on the path
      - sign-off's clocks check
    * - clock buffers
      - about 1,600

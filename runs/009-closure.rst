@@ -198,7 +198,7 @@ specification derives 0.20 ns from a driver beside the pins. Repair then meets i
    009f  final: fast corner, SRAM input slew at most 0.075 ns
 
 The pulse tables' port 0 address multiplexer and the address registers behind it are now held in a region of rows
-beside the port 0 address pins, found by tracing back two logic levels from the pins (25 to 27 cells a table,
+beside the port 0 address pins, found by tracing back two logic levels from the pins (22 to 24 cells a table,
 region beside the band for the row tables and beside the core edge for the side tables). With the enables (csb0,
 web0, wmask0) held there too (009b, 009e) the table-access select, which comes from the register file and reaches
 all six tables, set the worst path at 0.071 ns after routing. With the address alone (009d, 009f) setup closes at
@@ -244,4 +244,5 @@ south row's west end (60.9%).
 What was not run
 ----------------
 
-The trials were judged by the flow's own reports only; sign-off ran on the release build (run 010).
+The trials were judged by the flow's own reports only. Sign-off ran on the build of 009i's settings (run 010) and
+on the release build (run 011).

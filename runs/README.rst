@@ -109,3 +109,26 @@ that decided something stands beside this table.
      - 102,872
      - 1.26
      - :doc:`008-clean-rebuild`
+   * - 009
+     - 39295a7 (trials on the working tree)
+     - GDS, ten trials of the clock tree, hold margins, address regions and routing settings
+     - +0.300 (flow, 009i)
+     - 0.0
+     - +0.133 (flow, fast, 009i)
+     - 0 (009i; 4 to 216 in the others)
+     - 0
+     - 101,742 (009i)
+     - 1.26
+     - :doc:`009-closure`
+   * - 010
+     - 39295a7
+     - whole sign-off, PASS
+     - +0.330 (sign-off)
+     - 0.0
+     - +0.128 (sign-off)
+     - 0
+     - 0
+     - 101,744
+     - 1.26
+     - :doc:`010-closure-signoff`
+
