@@ -30,7 +30,7 @@ testbench and its runs are described in the verification notes.
      - Isolated peak (17321, 10000), threshold 16000, gain 1: the ideal result rounds to (13857, 8000), whose
        magnitude is above the threshold, so about half of all cancelled peaks count as regrowth and stage 2
        reallocates them.
-     - The error aims at T' = T - 3. The table under-estimates 1/|x|, which only deepens the cancellation.
+     - The error aims at T' = T - 3. The table under-estimates ``1/|x|``, which only deepens the cancellation.
      - run ``isolated``: regrowth counters and stage 2 allocations read zero
    * - DR-3
      - medium

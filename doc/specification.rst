@@ -99,7 +99,7 @@ treated as zero everywhere: its squared magnitude is 0, no detector qualifies it
 Reciprocal square root
 ----------------------
 
-The clip and both peak error units need 1/|x| = 1/sqrt(m). It is computed from a table in logic, the same in every
+The clip and both peak error units need ``1/|x| = 1/sqrt(m)``. It is computed from a table in logic, the same in every
 unit. For m >= 1:
 
 - z is the number of leading zeros of m as a 32-bit word, and s = z rounded down to an even number (0 to 30).
@@ -325,15 +325,16 @@ Clock distribution
 
 ``core_clk`` enters at the west edge beside the west pulse table and reaches 21,889 sinks (registers, the 31 clock
 gates and the 20 SRAM clock pins) spread over the whole core. The tree builder carries it from the pin to the middle
-of the sinks and distributes it by a balanced binary tree to leaf buffers, each driving up to about 30 registers. The
-SRAM clock pins are sinks of the same tree and are balanced against the registers, so that every read register at
+of the sinks and distributes it by a balanced binary tree to about 1,100 leaf buffers, most of which drive 20 to 28
+registers. The SRAM clock pins are sinks of the same tree and are balanced against the registers, so that every read register at
 their pins sees the clock with the macro. The clock gates stay where placement puts them, beside the enable logic,
 and their branches are balanced against the free ones. Copies of the gates among their registers made the tree
-longer in every trial (runs, record 009). The upper levels route on met3 and met4.
+longer in every trial (run 009). The upper levels route on met3 and met4.
 
 The slew aim sets the tree's depth. Sign-off allows 150 ps at the register clock pins at the typical corner. The slow
 corner gives 1.6 times the typical slew on this tree and routing adds about a quarter, so the tree is built to
-0.17 ns at the slow corner, which gives about 0.115 ns at the typical corner once routed. A stage of the tree costs
+0.17 ns at the slow corner, which gives about 0.115 ns at the typical corner once routed (0.114 ns in the flow and
+0.122 ns at sign-off in run 010). A stage of the tree costs
 0.25 to 0.35 ns at the slow corner, and the farthest sinks need about 17 stages.
 
 .. list-table::
@@ -347,22 +348,27 @@ corner gives 1.6 times the typical slew on this tree and routing adds about a qu
      - sign-off's limit
    * - levels from the port to the deepest sink
      - 17
-     - binary tree over about 900 leaf buffers, plus the trunk
+     - binary tree over about 1,100 leaf buffers, plus the trunk
    * - insertion delay, slow / typical / fast corner
      - at most 5.7 / 3.2 / 2.1 ns
      - 17 stages of 0.30 / 0.17 / 0.11 ns, plus wire
-   * - skew at the registers, slow corner
-     - at most 0.45 ns
-     - the tree builder's 0.15 ns and what routing adds (0.3 ns in runs 007 and 009)
+   * - skew at the registers, slow / typical / fast corner
+     - at most 0.45 / 0.30 / 0.20 ns
+     - the tree builder's 0.15 ns and what routing adds (0.3 ns at the slow corner in runs 007 and 009), scaled by
+       the stage delays
    * - registers at the ports, against their mean arrival
      - within 300 ps, or 500 ps where an SRAM is on the path
      - sign-off's clocks check
    * - clock buffers
      - about 1,600
-     - one leaf buffer per 20 to 30 registers
+     - one leaf buffer per 20 to 28 registers
    * - reg_clk insertion, slow corner
      - at most 2.0 ns
-     - 83 sinks, five levels
+     - 83 sinks, five levels from the port
+   * - clock power on the workload, typical corner
+     - at most 50 mW
+     - the tree of run 007 gave 49.5 mW with 3,698 buffers; the register clock pins, which this tree keeps, take
+       most of it
 
 The measured figures of the release run stand in the README. Insertion stays above a period at the slow corner, so
 the 5% OCV acts on the uncommon branches, and hold repair pays for the skew. A shorter tree would need the stage

@@ -131,4 +131,14 @@ that decided something stands beside this table.
      - 101,744
      - 1.26
      - :doc:`010-closure-signoff`
-
+   * - 011
+     - 5e9f555
+     - release 1.0: clean checkout, make signoff, PASS
+     - +0.330 (sign-off)
+     - 0.0
+     - +0.128 (sign-off)
+     - 0
+     - 0
+     - 101,744
+     - 1.26
+     - :doc:`011-release`

@@ -1,0 +1,94 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Calcite-CFR is the sky130 block ``cfr`` at commit 5e9f555, routed to GDS and signed off, with its
+hand-off views and the IHP SG13G2 reference synthesis of the same RTL. The release run (run 011) rebuilt
+everything from a clean checkout with ``make signoff``: synthesis of both kits, the layout, the hand-off views and
+their check, the own checks, the whole sign-off of ``cfr`` and the reference's checks. It gave ``SIGNOFF PASS cfr``
+with 31 checks passed (frozen, levels and faults had nothing to judge).
+
+What is signed off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release run
+   * - core_clk
+     - 107.52 MHz at ss 1.60 V 100 C, 5% OCV, 280 ps setup uncertainty
+     - setup slack +0.330 ns (func), +6.60 ns (shift)
+   * - hold
+     - 50 ps uncertainty, every corner
+     - hold slack +0.128 ns (ff -40 C 1.95 V)
+   * - throughput and latency
+     - 2.0 samples per cycle, at most 600 cycles
+     - 2.0 samples per cycle, 584 cycles
+   * - clock tree
+     - 150 ps slew at register pins (typical), port registers near the mean arrival
+     - 122 ps, port skew 0.310 ns, skew 0.496 ns, insertion 5.28 ns at ss
+   * - size
+     - about 89,000 cells at synthesis for G = 3, ten SRAMs, ceiling 172,000
+     - 89,081 synthesized, 101,744 placed
+   * - outline
+     - die at most 4,658,700 um2
+     - 2,639.02 x 1,765.28 um, 4,658,609 um2
+   * - static IR drop
+     - under 3% per rail
+     - 0.46% (estimate)
+   * - routing, DRC, LVS
+     - met1 to met4 for signals, no violation
+     - 0 router violations, 0 DRC markers, LVS passed
+   * - power
+     - recorded
+     - 312.8 mW on the workload, tt 25 C (estimate)
+
+Every figure that touches an SRAM is an estimate: the sky130 SRAMs have a typical-only Liberty view, whose delays and
+checks the constraints scale by the kit cells' slow-to-typical ratio (2.2) and fast-to-typical ratio (0.6), with the
+5% OCV on top. Their input slew limit of 0.20 ns lies beyond the end of their timing tables (0.04 ns), so those
+figures are extrapolated. IR drop and power count the specification's 8 and 6 mW for each SRAM.
+
+The IHP reference synthesizes to 136,479 cells, and the bench passes on its RTL and on its synthesized netlist
+from three random starts and from all ones. Its gate-level run on a final netlist has nothing to read, since the
+reference is not laid out, and stands in ``signoff/pending``.
+
+What stays open
+---------------
+
+- The clock tree reaches the registers in 17 levels, with insertion above a period at the slow corner and about
+  0.3 ns of skew after routing. A hand-built trunk, top level and taps was built and measured and came out slower,
+  since the tree builder balances each net handed to it on its own (run 009). The clock gates are not copied among
+  their registers, because the tree builder's copies lengthened the tree.
+- The pulse tables' port 0 enables come from the register file's select, which reaches all six tables, and are not
+  driven from beside the pins. Held there, they cost 0.2 ns of setup (run 009).
+- Two regions start above 60% at the first placement: the centre at 60.7% and the south row's west end at 61.5%
+  (run 011). Both route with no overflow.
+- Four mutants survive, each changing nothing visible at the ports (verification notes).
+
+Known weaknesses
+----------------
+
+- The port budgets assume a buf_4 driving every input. The timing views are written without it; at the ports the
+  least hold slack then is 0.117 ns (``cap_in_data``, fast corner), and the chip must meet the views' hold arcs.
+- The timing views carry the reset inputs as setup arcs against both clocks. The chip must time the resets as
+  asynchronous inputs, as the integration notes say.
+- The GDS has no labels on VPWR and VGND. Sign-off's LVS reads the supplies from the layout and passes.
+- The LEF abstract has not been read by a chip-level router, nor the LVS netlist run through a chip-level LVS.
+
+Views delivered
+---------------
+
+``make handoff`` writes them to ``build/cfr/handoff/`` and ends with ``scripts/check_views.py``, which holds them to
+the layout. The integration notes describe each and which step at chip level it serves.
+
+- ``cfr.gds``: the routed block, the SRAMs referenced by their kit names
+- ``cfr.lef``: outline, signal pins, met1 to met4 obstructions, supply pins on met5 at the strap ends
+- ``cfr_func_<corner>.lib``, ``cfr_shift_<corner>.lib``: timing views at ss, tt and ff, one session each
+- ``cfr.v``, ``cfr_physical.v``, ``cfr_lvs.v``: the final netlist without and with physical cells, and with supply
+  pins for LVS
+- ``cfr_slow.spef``, ``cfr_typical.spef``, ``cfr_fast.spef``, and the SDC of each mode
+- ``cfr_scan_chains.txt``: the nine scan chains
