@@ -10,7 +10,8 @@ Every figure below that comes from the layout is printed by one command, which r
 
    make handoff-report
 
-The figures were read from the layout of run 010 (commit 39295a7), with the views built from it. The sign-off
+The figures were read from the layout of run 010 (commit 39295a7), with the views built from it. Release 1.0 (run
+011) rebuilt the same final DEF and GDS byte for byte from a clean checkout, and its view check passed. The sign-off
 figures (power, IR drop) are those of the whole sign-off run on that layout.
 
 Views
