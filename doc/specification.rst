@@ -398,7 +398,7 @@ Cell count
 
 The requirements planned about 86,000 cells and ten SRAMs as placed. The ten SRAMs fix G at 3, since only G = 3
 gives four delay lines and six pulse tables, and the function is neither padded nor cut to meet a cell figure. The
-planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis and about 103,000 placed.
+planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis and about 102,000 placed.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +418,14 @@ planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis an
    * - placed and routed (commit 7f8fd71, rebuilt unchanged at b26ecdf)
      - 102,872
      - 007, 008
+   * - placed and routed, release 1.0 (commit 5e9f555)
+     - 101,744
+     - 010, 011
 
-The placed count leaves out taps, fill and the SRAMs. It includes the clock tree (3,698 buffers), the cells of
-timing and hold repair, tie cells and 200 antenna diodes. G would go lower only if a count exceeded what one
+The placed count leaves out taps, fill and the SRAMs. It includes the clock trees (1,580 buffers in release 1.0), the
+cells of timing and hold repair, tie cells and antenna diodes; run 010's record splits the growth by step. G would go lower only if a count exceeded what one
 sign-off run can hold. The cell ceiling of the locked limits (172,000, twice the planned 86,000) is unaffected by
-the correction, and the placed count is 60% of it.
+the correction, and the placed count is 59% of it.
 
 Sizes
 ~~~~~
