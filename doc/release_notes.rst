@@ -59,14 +59,15 @@ reference is not laid out, and stands in ``signoff/pending``.
 What stays open
 ---------------
 
-- The clock tree reaches the registers in 17 levels, with insertion above a period at the slow corner and about
-  0.3 ns of skew after routing. A hand-built trunk, top level and taps was built and measured and came out slower,
-  since the tree builder balances each net handed to it on its own (run 009). The clock gates are not copied among
+- The clock tree reaches the registers in 17 levels, with insertion above a period at the slow corner (5.28 ns)
+  and 0.44 ns of skew at the registers there after routing (sign-off's clock skew figure is 0.50 ns). A hand-built
+  trunk, top level and taps was built and measured and came out slower, since the tree builder balances each net
+  handed to it on its own (run 009). The clock gates are not copied among
   their registers, because the tree builder's copies lengthened the tree.
 - The pulse tables' port 0 enables come from the register file's select, which reaches all six tables, and are not
   driven from beside the pins. Held there, they cost 0.2 ns of setup (run 009).
 - Two regions start above 60% at the first placement: the centre at 60.7% and the south row's west end at 61.5%
-  (run 011). Both route with no overflow.
+  (first placement of run 010, the same in run 011). Both route with no overflow.
 - Four mutants survive, each changing nothing visible at the ports (verification notes).
 
 Known weaknesses
