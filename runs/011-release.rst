@@ -153,4 +153,8 @@ the kit's black boxes.
 What was not run
 ----------------
 
-CI's own run of ``.ci/run`` is recorded with the landing; a clean clone of the final commit ran it before landing.
+A fresh clone of commit d9e99a4 (this record's figures and the release documents on top of the release commit) ran
+``bash .ci/run`` with ``CI=true`` and an empty HOME: 11 passed, 0 failed in 12 minutes (sign-off's lock, design,
+bench, coverage and mutants 285 s, both syntheses 22 s, the flow to the final views 116 s, the floorplan check,
+--early on both levels 125 s, the equivalence of the final netlist 28 s, the own checks 21 s, the hand-off views
+and their check 46 s). The commits after it change documents only.
