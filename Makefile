@@ -15,7 +15,7 @@ TOOL_COMMANDS += $(SIGNOFF) $(PYTHON)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all bench bench-ihp synth synth-ihp floorplan place early signoff-ci check-floorplan check-tools equiv \
-    equiv-ihp ci signoff clean FORCE
+    equiv-ihp ci signoff clean FORCE eco1-signoff-ci eco1-equiv
 all: synth synth-ihp
 
 # DESIGN FILES
@@ -95,9 +95,21 @@ $(eval $(call equivalence_rules,cfr_ihp))
 $(eval $(call bench_rules,cfr))
 $(eval $(call bench_rules,cfr_ihp))
 
+# RELEASE 1.1
+include eco/eco1.mk
+ifneq ($(wildcard flow/layout.mk),)
+ifndef ECO1_VIEWS
+include flow/eco1.mk
+cfr_eco1_EQUIV_NETLIST = $(ECO1_DIR)/final.v
+endif
+endif
+$(eval $(call equivalence_rules,cfr_eco1))
+$(eval $(call equivalence_rules,cfr_ihp_eco1))
+
 synth: $(NETLIST)
 synth-ihp: $(BUILD)/cfr_ihp/synth/$(cfr_ihp_TOP).v
 equiv: $(BUILD)/cfr/equiv/passed
+eco1-equiv: $(BUILD)/cfr_eco1/equiv/passed
 equiv-ihp: $(BUILD)/cfr_ihp/equiv/passed
 bench: $(BUILD)/cfr/bench/passed
 bench-ihp: $(BUILD)/cfr_ihp/bench/passed
@@ -113,13 +125,24 @@ signoff-ci:
 	$(SIGNOFF) run signoff/cfr.toml --only $(SIGNOFF_CI_CHECKS),coverage,mutants --out $(BUILD)/signoff/cfr.ci
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp.ci
 
+eco1-signoff-ci: eco1-sources eco1-cases
+	$(SIGNOFF) run signoff/cfr_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_eco1.ci
+	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp_eco1.ci
+
+# Release 1.0 is built and signed off first, then the ECO of release 1.1 on its database.
+ECO1_SIGNOFF_INPUTS = eco1-final eco1-frozen eco1-check-floorplan eco1-checks eco1-handoff eco1-synth-ihp eco1-cases
+
 signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr.toml
 	$(SIGNOFF) run signoff/cfr_ihp.toml --only design,bench,size,gatesim
+	$(MAKE) --no-print-directory $(ECO1_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/cfr_eco1.toml
+	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only design,bench,size,gatesim
 
 # CI
 # Every step runs, also after a failure, and its log stays in build/ci. The last line counts them.
-CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks handoff
+CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks handoff \
+    eco1-signoff-ci eco1-synth eco1-layout eco1-equiv eco1-check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -134,6 +157,7 @@ ci:
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff
+	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/cfr_eco1 \
+	    $(BUILD)/cfr_ihp_eco1
 
 FORCE:

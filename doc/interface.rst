@@ -249,7 +249,8 @@ as zero and ignores writes. Thresholds are magnitudes in the sample LSB. Gains a
      - STATUS
      - RO, W1C
      - 0x3
-     - 0 STAGE1_IDLE (RO), 1 STAGE2_IDLE (RO), 2 PHASE_ERROR0, 3 PHASE_ERROR1, 4 TABLE_ERROR1, 5 TABLE_ERROR2
+     - 0 STAGE1_IDLE (RO), 1 STAGE2_IDLE (RO), 2 PHASE_ERROR0, 3 PHASE_ERROR1, 4 TABLE_ERROR1, 5 TABLE_ERROR2,
+       6 STAGE1_REGROWTH, 7 STAGE2_REGROWTH (both new in release 1.1)
    * - 0x004
      - CLIP_THRESHOLD
      - RW
@@ -323,6 +324,12 @@ as zero and ignores writes. Thresholds are magnitudes in the sample LSB. Gains a
 
 Counters are 16 bits and stop at 0xFFFF. Antenna a is 2L + phase.
 
+The sticky bits of STATUS (2 to 7) are set by their events and cleared by writing a one to them, or by the core
+reset. ``STAGE1_REGROWTH`` and ``STAGE2_REGROWTH`` are new in release 1.1, so that software learns from one read
+whether a stage left any sample above its threshold. Such a bit is set at every edge at which one of its stage's four
+regrowth counters counts an event, and also at an edge at which such an event meets a counter that stands at 0xFFFF.
+Release 1.0 reads bits 6 and 7 as zero.
+
 When requests meet
 ------------------
 
@@ -337,6 +344,12 @@ When requests meet
      - the counter holds that edge's increment (0 or 1), so no event is lost
    * - sticky bit cleared at the edge of its event
      - the bit stays set
+   * - STATUS read at the edge of a regrowth event (release 1.1)
+     - the read returns the value from before that edge, so the bit may still read as zero
+   * - regrowth event at a counter that stands at 0xFFFF (release 1.1)
+     - the counter stays at 0xFFFF, and the stage's regrowth bit is set
+   * - regrowth bit of one stage cleared (release 1.1)
+     - the other stage's bit and the other sticky bits keep their values
    * - threshold or gain written while a peak is in flight
      - each sample uses the values sampled at its own edges (clip at n+2, stage detection and error at s0+1, regrowth
        at o+1), so a sample sees either the old or the new value in all its steps of one unit

@@ -28,7 +28,7 @@ HANDOFF_FILES = $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/cfr.gds $(HANDOFF_DIR)/cfr_sc
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --folder $(HANDOFF_DIR) --def $(BUILD_DIR)/final.def \
     --sources signoff/cfr_power.toml --constraints $(dir $(SDC)) --modes $(HANDOFF_MODES) \
     --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_PVT_$(corner))) --srams $(SKY130_SRAMS) \
-    --tolerance $(HANDOFF_TOLERANCE)
+    --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_CHECK_FLAGS)
 
 # The check runs last, so a view that does not hold to the layout fails the target.
 .PHONY: handoff handoff-report

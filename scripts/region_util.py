@@ -96,9 +96,12 @@ def read_def(path, nets=False):
             elif section == "NETS" and nets:
                 terms = []
                 layers = set()
+                routing = False
                 i = 2
                 while i < len(words):
-                    if words[i] == "(" and i + 3 < len(words) and words[i + 3] == ")":
+                    # Connections come first, and the points of the wiring after the first option.
+                    routing = routing or words[i] == "+"
+                    if not routing and words[i] == "(" and i + 3 < len(words) and words[i + 3] == ")":
                         terms.append((words[i + 1], words[i + 2]))
                         i += 4
                         continue
