@@ -13,6 +13,9 @@ import tomllib
 PHYSICAL_ONLY = r"__(tapvpwrvgnd|fill|decap)_\d+$"
 SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
 SUPPLY_LAYER = "met5"
+SUPPLY_GDS_LAYER = 72
+PIN_DATATYPE = 16
+LABEL_DATATYPE = 5
 OBSTRUCTION_LAYERS = ["met1", "met2", "met3", "met4"]
 ORIENTS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
            "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
@@ -566,7 +569,7 @@ def check_constraints(check, folder, constraints, modes):
                 pending.append((words[-1], os.path.basename(name)))
 
 
-def check_gds(check, path, design, srams):
+def check_gds(check, path, design, srams, lef, supply_labels):
     try:
         import klayout.db as kdb
     except ImportError:
@@ -597,6 +600,42 @@ def check_gds(check, path, design, srams):
             labels.add(shape.text_string)
     check.item("gds", set(design["pins"]) <= labels,
                f"{len(set(design['pins']) & labels)} of {len(design['pins'])} DEF pins labelled")
+    if supply_labels:
+        check_supply_labels(check, layout, top, lef)
+    else:
+        found = sum(1 for index in layout.layer_indexes() for shape in top.shapes(index).each(kdb.Shapes.STexts)
+                    if shape.text_string in SUPPLIES)
+        print(f"note gds: {found} supply labels, which only --supply-labels requires")
+
+
+def check_supply_labels(check, layout, top, lef):
+    """A label of its net and a pin shape on every supply pin shape of the LEF, and no supply label elsewhere."""
+    if lef is None:
+        check.item("gds", False, "no LEF, so the supply labels are not checked")
+        return
+    labels = collections.defaultdict(list)
+    index = layout.find_layer(SUPPLY_GDS_LAYER, LABEL_DATATYPE)
+    for shape in top.shapes(index).each() if index is not None else []:
+        if shape.is_text() and shape.text_string in SUPPLIES:
+            labels[shape.text_string].append((shape.text.x * layout.dbu, shape.text.y * layout.dbu))
+    drawn = set()
+    index = layout.find_layer(SUPPLY_GDS_LAYER, PIN_DATATYPE)
+    for shape in top.shapes(index).each() if index is not None else []:
+        if shape.is_box():
+            drawn.add((shape.box.left, shape.box.bottom, shape.box.right, shape.box.top))
+    where = f"{SUPPLY_GDS_LAYER}/{LABEL_DATATYPE}"
+    for net in SUPPLIES:
+        rects = [rect for layer, rect in lef["pins"].get(net, {"shapes": []})["shapes"] if layer == SUPPLY_LAYER]
+        others = [point for other in SUPPLIES if other != net for point in labels[other]]
+        unnamed = [rect for rect in rects if not any(inside(point, rect) for point in labels[net])]
+        crossed = [rect for rect in rects if any(inside(point, rect) for point in others)]
+        stray = [point for point in labels[net] if not any(inside(point, rect) for rect in rects)]
+        undrawn = [rect for rect in rects if tuple(round(value / layout.dbu) for value in rect) not in drawn]
+        check.item("gds", bool(rects) and not unnamed and not crossed and not stray and not undrawn,
+                   f"{net}: {len(rects) - len(unnamed)} of {len(rects)} LEF pin shapes labelled on {where}, "
+                   f"{len(rects) - len(undrawn)} drawn on {SUPPLY_GDS_LAYER}/{PIN_DATATYPE}, "
+                   f"{len(labels[net])} labels, {len(stray)} outside the pins, {len(crossed)} with the other supply's "
+                   f"label" + (f", first unlabelled {unnamed[0]}" if unnamed else ""))
 
 
 def check_chains(check, chains, netlist):
@@ -751,6 +790,9 @@ def main():
     parser.add_argument("--srams", nargs="+", required=True, help="kit names of the SRAM macros")
     parser.add_argument("--tolerance", type=float, required=True, help="ns between a view's port arc and the block")
     parser.add_argument("--report", action="store_true", help="print the figures of the integration notes")
+    parser.add_argument("--supply-labels", action="store_true",
+                        help="require a label of its net on each supply pin shape of the LEF in the GDS; release 1.0 "
+                             "was delivered without them")
     args = parser.parse_args()
     corners = [tuple(item.split("=", 1)) for item in args.corners]
     check = Check()
@@ -799,7 +841,7 @@ def main():
             check_chains(check, chains, netlists[0])
     check_constraints(check, args.folder, args.constraints, args.modes)
     if design:
-        check_gds(check, path("cfr.gds"), design, args.srams)
+        check_gds(check, path("cfr.gds"), design, args.srams, lef, args.supply_labels)
 
     if args.report and lef and all(views.values()) and all(reports.values()) and chains:
         print()

@@ -1,5 +1,5 @@
 # Run as: klayout -zz -rd design=DEF -rd lefs="TECH.lef CELLS.lef ..." -rd gds="CELLS.gds MACRO.gds ..."
-#         -rd tech=TECH.lyt -rd out=FILE.gds -r scripts/merge_gds.py
+#         -rd tech=TECH.lyt -rd out=FILE.gds [-rd supply_labels=BLOCK.lef] -r scripts/merge_gds.py
 import os
 import sys
 
@@ -13,6 +13,42 @@ DRAWING_DATATYPE = 20
 def fail(message):
     print(f"gds: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def supply_pins(path):
+    """Name of the one macro of an abstract, and (net, layer, rectangle in um) for each of its supply pin shapes."""
+    macro, origin, pin, found = None, (0.0, 0.0), None, []
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO":
+                macro = words[1]
+            elif key == "ORIGIN":
+                origin = (float(words[1]), float(words[2]))
+            elif key == "PIN":
+                pin, use, layer, shapes = words[1], "SIGNAL", None, []
+            elif pin is None:
+                continue
+            elif key == "USE":
+                use = words[1]
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT":
+                shapes.append((layer, tuple(float(value) for value in words[-4:])))
+            elif key in ("POLYGON", "VIA"):
+                shapes.append((layer, key))
+            elif key == "END" and words[1:] == [pin]:
+                if use in ("POWER", "GROUND"):
+                    found += [(pin, layer, rect) for layer, rect in shapes]
+                pin = None
+    if origin != (0.0, 0.0):
+        fail(f"{path} has its origin at {origin[0]} {origin[1]}, not at the die's corner")
+    if any(rect in ("POLYGON", "VIA") for _, _, rect in found):
+        fail(f"{path} has a supply pin drawn as a polygon or via, which is not labelled")
+    return macro, found
 
 
 # TECHNOLOGY
@@ -62,6 +98,42 @@ for index in layout.layer_indexes():
     shapes = top.shapes(index)
     copied += shapes.size()
     top.shapes(target).insert(shapes)
+
+# SUPPLY PINS
+# The DEF holds no supply pins, so a chip's LVS would find no name on VPWR or VGND. With supply_labels naming the
+# block's own abstract, each supply pin shape of that LEF is drawn on the pin purpose and labelled with its net on the
+# label purpose of its layer, as the DEF reader does for the signal pins.
+abstract = globals().get("supply_labels")
+if abstract:
+    macro, pins = supply_pins(abstract)
+    if macro != top.name or not pins:
+        fail(f"{abstract} holds no supply pin of a macro {top.name}")
+    layer_map = config.layer_map
+
+    def target_layer(layer, purpose):
+        logical = layer_map.logical(pya.LayerInfo(f"{layer}.{purpose}"))
+        if logical < 0:
+            fail(f"the technology maps no {layer}.{purpose} for the supply pins")
+        info = layer_map.mapping(logical)
+        return layout.layer(info.layer, info.datatype)
+
+    # A label may only go where the strap of its own net lies, which the DEF reader marks with the net name.
+    metal = {}
+    labelled = {}
+    for net, layer, rect in pins:
+        if (layer, net) not in metal:
+            drawing = target_layer(layer, "drawing")
+            metal[layer, net] = pya.Region([shape.polygon for shape in top.shapes(drawing).each()
+                                            if not shape.is_text() and shape.property(1) == net])
+        box = pya.DBox(*rect).to_itype(layout.dbu)
+        if not (pya.Region(box) - metal[layer, net]).is_empty():
+            fail(f"the {net} pin shape {rect} of {abstract} is not on a {layer} wire of {net}")
+        top.shapes(target_layer(layer, "pin")).insert(box, layout.properties_id([[1, net]]))
+        centre = box.center()
+        top.shapes(target_layer(layer, "label")).insert(pya.Text(net, centre.x, centre.y))
+        labelled[net] = labelled.get(net, 0) + 1
+    print(f"gds: supply pins of {abstract} labelled: "
+          + ", ".join(f"{net} {count} shapes" for net, count in labelled.items()))
 
 # RESULT
 vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA"))
