@@ -54,7 +54,7 @@ def main():
     for plusargs in runs:
         name = run_name(plusargs)
         command = words + shlex.split(plusargs) + [f"+period_ns={period}"]
-        log = os.path.join(options.out, name + ".log")
+        log = os.path.join(options.out, name.replace("/", "_") + ".log")
         started = time.monotonic()
         with open(log, "w") as out, open(log + ".err", "w") as err:
             try:
