@@ -70,7 +70,7 @@
     "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload +cases=build/eco1/src/tests/cases",
-      "+test=registers +cases=build/eco1/src/tests/cases",
+      "+test=registers,status_bits +cases=build/eco1/src/tests/cases",
       "+test=table_access +cases=build/eco1/src/tests/cases",
       "+test=reset_core +cases=build/eco1/src/tests/cases",
       "+test=reset_reg +cases=build/eco1/src/tests/cases",

@@ -515,3 +515,40 @@ end west (61.5%) start above the limit of 60%.
    ==================  ==========  ===========  ===============  ====  =======  =======  =========  =====  ====
 
 .. end of region budget table
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the regrowth bits 6 and 7 of ``STATUS`` (interface notes, register map) as an ECO on the routed
+database of release 1.0, which stays as it is and still builds and signs off as ``cfr``. The RTL, model and testbench
+changes are patches in ``eco/``, which make applies to a copy in the build folder. The copy is synthesized with the
+same script, and ``make eco1-layout`` runs the ECO stage (``flow/cfr/eco1.tcl``) in its own build folder.
+
+Two flops are new and two change their next state: the flags ``stage1_regrowth_flag`` and ``stage2_regrowth_flag`` of
+the register file, on the ungated ``core_clk`` beside the other sticky bits, and ``read_data`` bits 6 and 7, which
+return them. No clock gate enable changes. The stage works as follows:
+
+- The fan-in cones of the four registers are traced in the new netlist back to registers, macros and ports, whose
+  names match the layout's (``scripts/eco_cones.py``). The cones hold 154 cells, since the decode of the address and
+  the counter multiplexer of bits 6 and 7 come with them.
+- A cone input that the layout has buffered is joined at the buffer of its tree nearest to the register file, so
+  that the new loads neither slow its driver nor cross the die. The register port's holding registers sit 1.5 mm
+  away at the north-west corner.
+- The new flops take their scan twins and the clock, reset and scan enable nets of ``table1_error``. The start cone
+  of each changed register is swept from its old D net back to registers, and what drove only it goes.
+- Every start cell is locked. Fill is removed, and each new cell is placed at the mean place of the cells that it
+  connects to, held to 80 um around the register file's sticky flops, and legalized into the free sites there.
+- Each new flop goes into its own chain, one of the three 2,733-flop chains on ``core_clk``, ahead of the chain's
+  flop nearest to it, so that the chains stay within one flop of each other (design review DR-13).
+- Every net on a new cell or on a pin that changed loses its wires and is routed again with the router's
+  incremental global routing and detailed routing. Antenna repair and up to three timing rounds follow, at the
+  margins of the release's own ECO stage (0.05 ns of setup and hold, 10% of slew and load), with start cells held,
+  so that repair buffers and sizes only new cells. Fill is placed again at the end.
+- The stage writes every removed, resized or moved start cell, and ``scripts/frozen_table.py`` turns that list into
+  the frozen table of sign-off (design review DR-12). The table's start is release 1.0's routed DEF, which the ECO
+  never writes (DR-14).
+
+The base has no spare cells, so this is an all-layer ECO. Its own targets are sign-off goals in
+``signoff/cfr_eco1.toml``, set from this plan before the first run: at most 250 cells added (the cones and flops,
+and about 90 for repair), 200 removed, 10 resized, none moved, and 1,000 nets routed again (about 300 nets gain or
+lose a pin, and the router may rip up their neighbours).

@@ -146,6 +146,66 @@ the kit cells and macros::
 The build takes about 20 seconds and the twelve runs about 7 seconds together. ``make bench`` runs every run in the
 four-state simulator instead (see ``tools/README.rst``).
 
+Regrowth status bits (release 1.1)
+----------------------------------
+
+Release 1.1 adds the ``status_bits`` case for ``STAGE1_REGROWTH`` and ``STAGE2_REGROWTH`` (``STATUS`` bits 6 and 7).
+Both stages stay disabled and the clip is off, so every sample reaches the regrowth checks unchanged. The noise
+(RMS 100) stays far below every threshold that the case uses, and a single sample of magnitude 4500 or 12000 gives a
+regrowth event 304 edges later in stage 1 and 588 edges later in stage 2.
+
+Sign-off allows twelve bench runs and release 1.0 has twelve, so the case is played in the run of ``registers``,
+after it. ``+test`` takes a comma-separated list for this (``+test=registers,status_bits``), and each case of the
+list starts from its own time zero with both clocks restarted and both resets asserted at 1 ns, as a run of its
+own does. A mismatch names its case and gives the time from that case's start. ``+cases=<folder>`` selects where
+the case files are (default ``tests/cases``), and every run of the release 1.1 design JSON reads
+``build/eco1/src/tests/cases``, where the patched model writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - design review cases
+   * - ``registers,status_bits``
+     - the ``registers`` case, then one regrowth event on each of the eight event lines with ``STATUS`` read before
+       and after it, a read and a write of one at the edge that sets each flag, a clear of one flag with the other
+       set, each reset alone and both together in mid-traffic with an access in the first ``reg_clk`` cycle after
+       it, and all eight regrowth counters driven to 0xFFFF before one more event into a stopped counter of each
+       stage
+     -
+
+The generator checks that the case holds the collisions that it is made for. It fails unless the model counts two
+reads at an edge that sets a flag, six clears at such an edge and two flags set by events into counters at 0xFFFF
+alone, and it fails if any regrowth event before the resets is not a planned one. Each of these checks was seen
+to fail on a stimulus moved by two cycles, on a stray sample above a threshold, or on a drive 430 cycles short.
+
+The case was also run on copies of the release 1.1 RTL with one fault each in the register file's regrowth flags.
+Each fault failed the ``status_bits`` case in Verilator, and the first two in the four-state simulator too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing check (access of the case, ``reg_rdata`` seen and expected)
+   * - bits 6 and 7 swapped in the ``STATUS`` read
+     - 4, read after the event of stage 1, lane 0, antenna 0: 0x83, expected 0x43
+   * - a write of one wins over an event at the same edge
+     - 54, read after the clear of bit 6 at its setting edge: 0x03, expected 0x43
+   * - each flag cleared by the other flag's bit
+     - 47, read after a clear of bit 6 with both set: 0x43, expected 0x83
+   * - set by counter increments, so not at a counter at 0xFFFF
+     - 90, read after the event into the stopped counter 0x010: 0x03, expected 0x43
+   * - a read returns the value after its edge
+     - 40, read at the setting edge of bit 6: 0x43, expected 0x03
+   * - flags also cleared by ``reg_rst_n``
+     - 69, first access after the register reset: 0x03, expected 0xC3
+   * - flags on the gated register clock
+     - 4, read after the event of stage 1, lane 0, antenna 0: 0x03, expected 0x43
+
+With ``status_bits`` added, the twelve runs take 13 to 17 s together in Verilator (sign-off's bench check, 20 to 24 s
+with the build).
+
 Mutants and coverage
 --------------------
 

@@ -54,12 +54,12 @@ $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v $(foreach corner,slow typical fast,$(E
 # FROZEN TABLE
 # Sign-off's frozen check lists every start cell that the ECO removed, resized or moved. The table is committed as
 # signoff/cfr_eco1_frozen.toml, and sign-off holds that copy to this one.
-ECO1_KEEP = ports pins pin_order outline placement
+ECO1_KEEP = ports pins pin_order outline placement clock_tree
 
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1_DIR)/frozen.toml
 
-$(ECO1_DIR)/frozen.toml: $(ECO1_DIR)/eco1_changes.txt scripts/frozen_table.py
+$(ECO1_DIR)/frozen.toml: $(ECO1_DIR)/eco1_changes.txt scripts/frozen_table.py flow/eco1.mk
 	$(PYTHON) scripts/frozen_table.py --changes $< --start $(ECO1_BASE_DIR)/final.def --keep $(ECO1_KEEP) --out $@
 
 # GDS
