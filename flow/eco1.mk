@@ -5,7 +5,8 @@ ECO1_DIR = $(BUILD)/cfr_eco1/pnr
 ECO1_BASE_DIR = $(BUILD)/cfr/pnr
 ECO1_NETLIST = $(BUILD)/cfr_eco1/synth/$(cfr_eco1_TOP).v
 ECO1_ENV = $(LAYOUT_ENV) BUILD_DIR='$(ECO1_DIR)' NETLIST='$(ECO1_NETLIST)' ECO_BASE_DB='$(ECO1_BASE_DIR)/final.odb' \
-    ECO_BASE_CHAINS='$(ECO1_BASE_DIR)/scan_chains.txt' ECO_PATCH='$(ECO1_DIR)/patch.tcl'
+    ECO_BASE_CHAINS='$(ECO1_BASE_DIR)/scan_chains.txt' ECO_BASE_SPEF='$(ECO1_BASE_DIR)/final_slow.spef' \
+    ECO_PATCH='$(ECO1_DIR)/patch.tcl'
 
 # Registers whose next state release 1.1 changes: the two new status flags, and the read data bits that return
 # them. The sibling lends its clock, reset and scan enable nets to the new flags.
@@ -28,10 +29,10 @@ $(ECO1_DIR)/patch.tcl: $(ECO1_NETLIST) scripts/eco_cones.py scripts/netlist.py s
 	mv $@.tmp $@
 
 # ECO STAGE
-$(ECO1_DIR)/eco1.stamp: FORCE $(ECO1_DIR)/patch.tcl $(ECO1_BASE_DIR)/final.odb $(ECO1_BASE_DIR)/scan_chains.txt \
-        flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
-	@$(STAMP) $@ $(ECO1_DIR)/patch.tcl $(ECO1_BASE_DIR)/final.odb $(ECO1_BASE_DIR)/scan_chains.txt flow/cfr/eco1.tcl \
-	    $(LAYOUT_INPUTS)
+ECO1_BASE = $(addprefix $(ECO1_BASE_DIR)/,final.odb scan_chains.txt final_slow.spef)
+
+$(ECO1_DIR)/eco1.stamp: FORCE $(ECO1_DIR)/patch.tcl $(ECO1_BASE) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
+	@$(STAMP) $@ $(ECO1_DIR)/patch.tcl $(ECO1_BASE) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
 
 $(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco1.stamp
 	mkdir -p $(ECO1_DIR)/reports

@@ -17,6 +17,8 @@ set eco_window 80.0                        ;# um around the register file's stic
 set eco_anchor_pattern {^u_registers\.u_file\.(phase_error_flag|table[12]_error)}
 set eco_keep_pattern {__s?e?df|__s?dlclkp_|^sky130_sram_|__conb_}
 set eco_tap_buffers {__buf_\d+$}           ;# repair and port buffers, not hold delays
+set eco_tap_slack 1.0                      ;# ns of setup slack that a tap keeps in hand for the new loads
+set eco_tap_buffer sky130_fd_sc_hd__buf_2
 
 # START STATE
 # Every cell of the start database, with its master and place, so that the stage can name what it removed,
@@ -43,13 +45,7 @@ proc eco_net {block reference} {
             if {$inst eq "NULL"} {
                 error "eco: the layout has no cell $name"
             }
-            set iterm [$inst findITerm $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "eco1_[$inst getName]_$pin"]
-                $iterm connect $net
-            }
-            set net [nearest_tap $net]
+            set net [tap_net $block $name $inst $pin]
         }
         sibling {
             set inst [$block findInst $name]
@@ -71,11 +67,20 @@ proc eco_net {block reference} {
 
 # TAPS
 # A register or port that the layout has buffered is joined where its buffer tree comes nearest to the register
-# file, so that the new loads neither slow its driver nor cross the die on a new wire.
-proc nearest_tap {net} {
+# file, so that the new loads neither slow its driver nor cross the die on a new wire. A point of the tree with less
+# setup slack than eco_tap_slack in release 1.0's own timing is not loaded: the new loads hang on a buffer of their
+# own beside it.
+proc pin_slack {iterm} {
+    set inst [$iterm getInst]
+    set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "INF" || $slack eq "" ? 1e6 : $slack}]
+}
+
+proc tap_candidates {net} {
     global eco_tap_buffers anchor_x anchor_y
-    set best $net
-    set best_distance ""
+    set found {}
     set queue [list $net]
     while {[llength $queue] > 0} {
         set queue [lassign $queue candidate]
@@ -83,10 +88,7 @@ proc nearest_tap {net} {
         if {$driver ne "NULL"} {
             set box [[$driver getInst] getBBox]
             set distance [expr {abs([$box xCenter] - $anchor_x) + abs([$box yCenter] - $anchor_y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
+            lappend found [list $distance [pin_slack $driver] $candidate]
         }
         foreach iterm [$candidate getITerms] {
             set inst [$iterm getInst]
@@ -99,7 +101,32 @@ proc nearest_tap {net} {
             }
         }
     }
-    return $best
+    return [lsort -real -index 0 $found]
+}
+
+proc choose_tap {net} {
+    global eco_tap_slack
+    set candidates [tap_candidates $net]
+    foreach candidate $candidates {
+        lassign $candidate distance slack tap
+        if {$slack >= $eco_tap_slack} {
+            return [list $tap 0 $slack]
+        }
+    }
+    lassign [lindex $candidates 0] distance slack tap
+    return [list $tap 1 $slack]
+}
+
+proc tap_net {block name inst pin} {
+    global taps eco_registers
+    set key "$name/$pin"
+    if {[dict exists $taps $key]} {
+        return [dict get $taps $key]
+    }
+    if {[lsearch -index 0 -exact $eco_registers $name] < 0} {
+        error "eco: no tap chosen for $key"
+    }
+    return [[$inst findITerm $pin] getNet]
 }
 
 # DEAD CONES
@@ -160,13 +187,65 @@ set reach [expr {round($eco_window * $dbu)}]
 puts "eco1: new cells placed within $eco_window um of ([expr {$anchor_x / $dbu}], [expr {$anchor_y / $dbu}])"
 
 
+# TAP POINTS
+# Chosen before any edit, from release 1.0's own timing at the slow corner.
+read_spef -corner slow $::env(ECO_BASE_SPEF)
+set taps {}
+foreach entry [concat $eco_cells $eco_registers] {
+    foreach {pin reference} [lindex $entry 2] {
+        lassign $reference kind name driver_pin
+        if {$kind ne "driver" || [dict exists $taps "$name/$driver_pin"]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            if {[lsearch -index 0 -exact $eco_registers $name] >= 0} {
+                continue
+            }
+            error "eco: the layout has no cell $name"
+        }
+        set iterm [$inst findITerm $driver_pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "eco1_[$inst getName]_$driver_pin"]
+            $iterm connect $net
+        }
+        dict set taps "$name/$driver_pin" $net
+    }
+}
+set choices {}
+dict for {key net} $taps {
+    dict set choices $key [choose_tap $net]
+}
+set tap_buffers {}
+dict for {key choice} $choices {
+    lassign $choice tap isolate slack
+    dict set touched [$tap getName] $tap
+    if {!$isolate} {
+        dict set taps $key $tap
+        continue
+    }
+    set name "eco1_tap_[llength $tap_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_tap_buffer] $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $output
+    set location [[[$tap getFirstOutput] getInst] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend tap_buffers $buffer
+    dict set taps $key $output
+    puts "eco1: $key joins at [$tap getName], which keeps [format %.3f $slack] ns of setup slack, through $name"
+}
+puts "eco1: [dict size $taps] cone inputs joined, [llength $tap_buffers] of them through a buffer of their own"
+
 # LOCK
 # Start cells stay locked through every step that places cells, and are released before the database is written.
 # Fill goes first, since the tool keeps locked fill.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -390,7 +469,7 @@ close $chain_file
 
 # ROUTING
 # Every net on a new cell or on a pin that changed loses its wires and is routed again.
-foreach inst $new_cells {
+foreach inst [concat $new_cells $tap_buffers] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -414,8 +493,53 @@ proc route_again {nets} {
     return $destroyed
 }
 set touched_nets [dict values $touched]
-set destroyed [route_again $touched_nets]
-puts "eco1: [llength $touched_nets] nets touched, wires of $destroyed removed and routed again"
+set destroyed 0
+foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+puts "eco1: [llength $touched_nets] nets touched, wires of $destroyed removed"
+
+# REPAIR ON GLOBAL ROUTES
+# The copied cells come with the sizes that synthesis gave them, for wires that it could only estimate. They are
+# sized and buffered on the global routes first, with start cells held, so that the rounds on extracted wires below
+# only finish the work.
+estimate_parasitics -global_routing
+report_corner_timing eco1_global $reports/eco1_global_timing.rpt
+foreach inst $locked {
+    $inst setDoNotTouch 1
+}
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set cells [report_growth $block eco1 "slew and load repair on global routes" $cells]
+repair_timing -setup -setup_margin $eco_setup_margin
+set cells [report_growth $block eco1 "setup repair on global routes" $cells]
+foreach inst $locked {
+    $inst setDoNotTouch 0
+}
+detailed_placement
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] && [lsearch -exact $new_cells $inst] < 0} {
+        lappend new_cells $inst
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+}
+route_again $nets
 
 # ANTENNAS
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
