@@ -3,16 +3,16 @@
 # are. The patches here are applied to a copy in the build folder, and the patched model writes the copy's cases.
 ECO1_SRC = $(BUILD)/eco1/src
 ECO1_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
-ECO1_BASE = $(sort $(wildcard rtl/*.sv rtl/*.f rtl/kit/*/*.sv rtl/kit/*/model/*.v model/*.py model/*.mk tb/*.sv \
+ECO1_SOURCES = $(sort $(wildcard rtl/*.sv rtl/*.f rtl/kit/*/*.sv rtl/kit/*/model/*.v model/*.py model/*.mk tb/*.sv \
     tests/gate/*.sv))
 
 .PHONY: eco1-sources eco1-cases
 eco1-sources: $(ECO1_SRC)/applied
 eco1-cases: $(ECO1_SRC)/tests/cases/generated
 
-$(ECO1_SRC)/inputs.stamp: FORCE $(ECO1_PATCHES) $(ECO1_BASE)
+$(ECO1_SRC)/inputs.stamp: FORCE $(ECO1_PATCHES) $(ECO1_SOURCES)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_BASE)
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_SOURCES)
 
 $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.stamp
 	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/tests

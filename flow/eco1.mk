@@ -29,10 +29,10 @@ $(ECO1_DIR)/patch.tcl: $(ECO1_NETLIST) scripts/eco_cones.py scripts/netlist.py s
 	mv $@.tmp $@
 
 # ECO STAGE
-ECO1_BASE = $(addprefix $(ECO1_BASE_DIR)/,final.odb scan_chains.txt final_slow.spef)
+ECO1_START = $(addprefix $(ECO1_BASE_DIR)/,final.odb scan_chains.txt final_slow.spef)
 
-$(ECO1_DIR)/eco1.stamp: FORCE $(ECO1_DIR)/patch.tcl $(ECO1_BASE) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
-	@$(STAMP) $@ $(ECO1_DIR)/patch.tcl $(ECO1_BASE) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
+$(ECO1_DIR)/eco1.stamp: FORCE $(ECO1_DIR)/patch.tcl $(ECO1_START) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
+	@$(STAMP) $@ $(ECO1_DIR)/patch.tcl $(ECO1_START) flow/cfr/eco1.tcl $(LAYOUT_INPUTS)
 
 $(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco1.stamp
 	mkdir -p $(ECO1_DIR)/reports
@@ -75,15 +75,15 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def $(ECO1_HANDOFF)/cfr.lef scripts/mer
 	grep -h '^gds:' $(ECO1_DIR)/gds.log
 
 # VIEWS AND CHECKS
-# The release's own hand-off, check and picture rules run on the ECO layout in a make of their own, which takes the
-# ECO's final files as they are.
+# The release's own hand-off, check and picture rules run on the ECO layout in a make of their own, which has no rule
+# for the ECO's final files and takes them as they are.
 ECO1_FINAL_FILES = $(addprefix $(ECO1_DIR)/,final.odb final.def final.v final_slow.spef final_typical.spef \
     final_fast.spef scan_chains.txt final.gds)
 ECO1_VIEWS = $(MAKE) --no-print-directory ECO1_VIEWS=1 BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_NETLIST) \
-    CHECK_DIR=$(BUILD)/cfr_eco1/checks HANDOFF_CHECK_FLAGS=--supply-labels $(addprefix -o ,$(ECO1_FINAL_FILES))
+    CHECK_DIR=$(BUILD)/cfr_eco1/checks HANDOFF_CHECK_FLAGS=--supply-labels
 
 $(ECO1_HANDOFF)/cfr.lef: $(ECO1_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)
-	$(ECO1_VIEWS) -o $(ECO1_DIR)/final.gds $@
+	$(ECO1_VIEWS) $@
 
 eco1-handoff: $(ECO1_FINAL_FILES)
 	$(ECO1_VIEWS) handoff
@@ -92,7 +92,7 @@ eco1-checks: $(ECO1_FINAL_FILES) $(ECO1_NETLIST)
 	$(ECO1_VIEWS) checks
 
 eco1-picture: $(ECO1_DIR)/final.def
-	$(ECO1_VIEWS) -o $(ECO1_DIR)/final.def $(ECO1_DIR)/final.png
+	$(ECO1_VIEWS) $(ECO1_DIR)/final.png
 
 # FLOORPLAN AND SCAN
 # The first placement is release 1.0's, since the ECO places only its own cells.

@@ -69,6 +69,8 @@ $(BUILD_DIR)/views/%.lef: $(SRAM_LEF_DIR)/%.lef
 	test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
 
 # STAGES
+# A make of the views of another layout (ECO1_VIEWS, flow/eco1.mk) takes that layout's final files as they are.
+ifndef ECO1_VIEWS
 # Each stage reads the database of the one before and saves its own.
 $(eval $(call stage_stamp,floorplan,$(NETLIST) flow/cfr/pins.tcl))
 $(eval $(call stage_stamp,gplace,$(BUILD_DIR)/floorplan.odb))
@@ -111,6 +113,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py $(CELL_GDS) 
 	$(KLAYOUT) -zz -rd design=$< -rd lefs='$(LAYOUT_LEFS)' -rd gds='$(CELL_GDS) $(MACRO_GDS)' -rd tech=$(GDS_TECH) \
 	    -rd out=$@ -r scripts/merge_gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(BUILD_DIR)/gds.log
+endif
 
 # REPORTS AND CHECKS
 # The region budget holds at the first placement, before repair; the second report shows what repair added.
