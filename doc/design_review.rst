@@ -4,7 +4,8 @@ Design review
 The plan was reviewed from the requirements and the plan alone, by reviewers who had no part in it. Each finding
 below was shown with a failing case worked through the plan, and the plan was changed before the RTL was written. A
 second review of the plan later added four cases (R2-1 to R2-4), and a review of the signed-off layout five more
-(R3-1 to R3-5). Bench runs are named by their plusarg; the
+(R3-1 to R3-5). The plan's change after release 1.0 (the regrowth status bits, made as an ECO) was reviewed in the same
+way (DR-12 to DR-14), and a review of release 1.0's records and sign-off reports added R4-1 to R4-3. Bench runs are named by their plusarg; the
 testbench and its runs are described in the verification notes.
 
 .. list-table::
@@ -172,3 +173,48 @@ testbench and its runs are described in the verification notes.
      - The specification had no table of the region budget, and two regions of run 008 started above 60%.
      - The table, generated from the first placement's region report, stands in the specification.
      - ``scripts/region_table.py`` on the release run's report
+   * - DR-12
+     - high
+     - The new fan-in of ``read_data`` bits 6 and 7 replaces release 1.0 gates that then drive nothing and are
+       removed. The frozen table keeps placement, which counts a removed cell, and the plan excepted only the two
+       new sinks, so the frozen check fails and ``cfr_eco1`` cannot pass. A timing round that resizes a locked
+       start cell fails the same way.
+     - The ECO stage writes every removed, resized or moved start cell, and ``scripts/frozen_table.py`` writes the
+       frozen table from that list, which sign-off's rebuilt check holds to the committed copy. Timing repair holds
+       the start cells, so it sizes only new cells. Goals bound the cells added, removed, resized and moved and the
+       nets routed again.
+     - ``cfr_eco1`` sign-off, checks ``frozen``, ``rebuilt`` and ``goals`` (run 012: 42 removed, 0 resized, 0
+       moved, the two new flops as clock tree sinks)
+   * - DR-13
+     - medium
+     - Release 1.0 has ``core_clk`` chains of 2,733 and 2,734 flops. Both new flops in a 2,734-flop chain make it
+       2,736 long, and the floorplan and scan check (chains within one flop of each other) fails.
+     - One new flop each goes into two of the three 2,733-flop chains, ahead of the chain's flop nearest to it, and
+       the ECO stage writes the chain file again from its layout.
+     - ``make eco1-check-floorplan`` and the scan shift simulation on the ECO netlist (run 012)
+   * - DR-14
+     - low
+     - A frozen start given as the routed database cannot be read by sign-off, and a check that cannot run fails.
+     - The start is release 1.0's routed DEF. The ECO stage reads release 1.0's database and writes only to its own
+       build folder.
+     - ``cfr_eco1`` sign-off, check ``frozen`` (run 012)
+   * - R4-1
+     - low
+     - README, specification and release notes give 101,744 placed cells, while the target check of run 011 prints
+       101,615.
+     - Both count the same DEF. Sign-off's placed cells leave out fill, taps and SRAMs and keep the 129 antenna
+       diodes. The target check also leaves out the diodes. The documents now name both.
+     - the specification's cell count, run 012's record
+   * - R4-2
+     - medium
+     - The release records give the worst slack per mode and corner but no worst paths. The worst setup path at ss
+       starts at a busy-mask flop on a gated clock branch that arrives 0.86 ns after the capture clock.
+     - The release 1.1 record gives the three worst setup paths at ss and hold paths at ff of both releases, from
+       sign-off's reports (``scripts/worst_paths.py``), with the cost of that path and what would be tried next.
+     - run 012's record
+   * - R4-3
+     - medium
+     - The delivered GDS has no labels on VPWR and VGND, so a chip-level LVS cannot find the block's supplies.
+     - The GDS merge labels every supply pin shape of the block's LEF on met5's label purpose. The hand-off check
+       requires the labels in release 1.1 and failed on a missing one. Release 1.0's GDS stays as signed off.
+     - ``make eco1-handoff`` and the ``cfr_eco1`` sign-off's LVS on the labelled GDS (run 012)

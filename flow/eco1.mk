@@ -15,7 +15,7 @@ ECO1_NEW_REGISTERS = u_registers.u_file.stage1_regrowth_flag$$_DFF_PN0_ \
 ECO1_CHANGED_REGISTERS = u_registers.u_file.read_data[6]$$_DFFE_PP_ u_registers.u_file.read_data[7]$$_DFFE_PP_
 ECO1_SIBLING = u_registers.u_file.table1_error$$_DFF_PN0_
 
-.PHONY: eco1-layout eco1-final eco1-check-floorplan eco1-handoff eco1-checks eco1-picture
+.PHONY: eco1-layout eco1-final eco1-check-floorplan eco1-handoff eco1-handoff-report eco1-checks eco1-picture
 eco1-layout: $(ECO1_DIR)/eco.odb
 eco1-final: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds
 
@@ -88,11 +88,26 @@ $(ECO1_HANDOFF)/cfr.lef: $(ECO1_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)
 eco1-handoff: $(ECO1_FINAL_FILES)
 	$(ECO1_VIEWS) handoff
 
+eco1-handoff-report: $(ECO1_FINAL_FILES)
+	$(ECO1_VIEWS) handoff-report
+
 eco1-checks: $(ECO1_FINAL_FILES) $(ECO1_NETLIST)
 	$(ECO1_VIEWS) checks
 
-eco1-picture: $(ECO1_DIR)/final.def
+eco1-picture: $(ECO1_DIR)/final.def $(ECO1_DIR)/register_file.png
 	$(ECO1_VIEWS) $(ECO1_DIR)/final.png
+
+# The window around the register file's sticky flops, with the cells that the ECO added highlighted. The copy in
+# doc/eco1_register_file.png is this picture.
+ECO1_WINDOW = 1148 752 1448 1002
+
+$(ECO1_DIR)/new_cells.txt: $(ECO1_DIR)/final.def $(ECO1_BASE_DIR)/final.def scripts/new_cells.py
+	$(PYTHON) scripts/new_cells.py --def $< --base $(ECO1_BASE_DIR)/final.def > $@.tmp
+	mv $@.tmp $@
+
+$(ECO1_DIR)/register_file.png: $(ECO1_DIR)/final.def $(ECO1_DIR)/new_cells.txt scripts/layout_picture.py
+	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$< -rd lefs='$(LAYOUT_LEFS)' -rd area='$(ECO1_WINDOW)' \
+	    -rd highlight=$(ECO1_DIR)/new_cells.txt -rd png=$@ -r scripts/layout_picture.py
 
 # FLOORPLAN AND SCAN
 # The first placement is release 1.0's, since the ECO places only its own cells.

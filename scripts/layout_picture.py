@@ -1,4 +1,6 @@
 # Run as: klayout -zz -rd layout=DEF -rd lefs="TECH.lef CELLS.lef ..." -rd png=FILE -r scripts/layout_picture.py
+# Optional: -rd area="X0 Y0 X1 Y1" draws only that window (um), and -rd highlight=FILE highlights the instances
+# named in FILE, one DEF name a line.
 # openroad draws the DEF three times larger than wanted, because it leaves out cells under a pixel, and KLayout
 # scales the picture down. Of a routed DEF it shows the wires on met3 and met4, which carry the long routes.
 import os
@@ -10,7 +12,7 @@ import pya
 
 WIDTH = 800
 
-DRAW = """
+DRAW = r"""
 foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
 }
@@ -20,7 +22,49 @@ foreach control {Nets/Power Nets/Ground Layers/li1 Layers/met1 Layers/met2 Layer
         Misc/Instances/Names} {
     lappend options -display_option [list $control false]
 }
-save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
+if {[info exists ::env(LAYOUT_AREA)]} {
+    lappend options -area $::env(LAYOUT_AREA)
+}
+
+# HIGHLIGHT
+# gui::highlight_inst passes over a name that it does not find, so every name is looked up first. A name given
+# without the DEF's escapes is tried with them.
+set highlight {}
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    set block [ord::get_db_block]
+    set missing {}
+    set handle [open $::env(LAYOUT_HIGHLIGHT)]
+    foreach name [split [read $handle] "\n"] {
+        set name [string trim $name]
+        set escaped [string map {[ \\[ ] \\]} $name]
+        if {$name eq ""} {
+            continue
+        } elseif {[$block findInst $name] ne "NULL"} {
+            lappend highlight $name
+        } elseif {[$block findInst $escaped] ne "NULL"} {
+            lappend highlight $escaped
+        } else {
+            lappend missing $name
+        }
+    }
+    close $handle
+    if {$missing ne ""} {
+        error "[llength $missing] highlighted instances are not in the layout: [lrange $missing 0 9]"
+    }
+}
+
+# DRAW
+# Highlights are drawn only by the GUI, which gui::show runs without a window here and closes after the script.
+if {$highlight eq ""} {
+    save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
+} else {
+    gui::show {
+        foreach name $highlight {
+            gui::highlight_inst $name 0
+        }
+        save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
+    } false
+}
 """
 
 with tempfile.TemporaryDirectory() as folder:
@@ -30,7 +74,24 @@ with tempfile.TemporaryDirectory() as folder:
         handle.write(DRAW)
     environment = dict(os.environ, QT_QPA_PLATFORM="offscreen", LAYOUT_DEF=layout, LAYOUT_LEFS=lefs,  # noqa: F821
                        LAYOUT_PNG=large, LAYOUT_WIDTH=str(3 * WIDTH))
-    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", script],
+    if "area" in globals():
+        corners = area.split()  # noqa: F821
+        try:
+            x0, y0, x1, y1 = map(float, corners)
+            valid = x0 < x1 and y0 < y1
+        except ValueError:
+            valid = False
+        if not valid:
+            print(f"layout_picture: area needs X0 Y0 X1 Y1 in um, with X0 < X1 and Y0 < Y1, not '{area}'",  # noqa: F821
+                  file=sys.stderr)
+            sys.exit(1)
+        environment["LAYOUT_AREA"] = " ".join(corners)
+    if "highlight" in globals():
+        if not os.path.isfile(highlight):  # noqa: F821
+            print(f"layout_picture: no highlight file {highlight}", file=sys.stderr)  # noqa: F821
+            sys.exit(1)
+        environment["LAYOUT_HIGHLIGHT"] = os.path.abspath(highlight)  # noqa: F821
+    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-no_settings", "-exit", script],
                             env=environment, capture_output=True, text=True)
     # KLayout ends with status 0 on a SystemExit that carries a message, so a failure prints and exits by number.
     if result.returncode != 0 or not os.path.exists(large):
