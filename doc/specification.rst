@@ -419,11 +419,13 @@ planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis an
      - 102,872
      - 007, 008
    * - placed and routed, release 1.0 (commit 5e9f555)
-     - 101,744
+     - 101,744 (101,615 without antenna diodes)
      - 010, 011
 
-The placed count leaves out taps, fill and the SRAMs. It includes the clock trees (1,580 buffers in release 1.0), the
-cells of timing and hold repair, tie cells and antenna diodes; run 010's record splits the growth by step. G would go lower only if a count exceeded what one
+The placed count is sign-off's: it leaves out taps, fill and the SRAMs, and includes the clock trees (1,580 buffers
+in release 1.0), the cells of timing and hold repair, tie cells and the 129 antenna diodes. The target check
+(``scripts/check_targets.py``) also leaves out the diodes, so it prints 101,615 for release 1.0. Run 010's record
+splits the growth by step, and run 012's record reconciles both counts with the DEF. G would go lower only if a count exceeded what one
 sign-off run can hold. The cell ceiling of the locked limits (172,000, twice the planned 86,000) is unaffected by
 the correction, and the placed count is 59% of it.
 

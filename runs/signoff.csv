@@ -14,3 +14,18 @@ cfr,setup_slack_ns,0.330294
 cfr,synth_cells,89081
 cfr,timed_endpoints,96711
 cfr,wire_length_um,4.89955e+06
+cfr_eco1,bench_latency_cycles,584
+cfr_eco1,bench_samples_per_cycle,2
+cfr_eco1,cell_area_um2,1.25685e+06
+cfr_eco1,core_area_um2,4.61053e+06
+cfr_eco1,die_area_um2,4.65861e+06
+cfr_eco1,excepted_endpoints,11666
+cfr_eco1,exceptions,18
+cfr_eco1,hold_slack_ns,0.128618
+cfr_eco1,max_delays_ns,87.9018
+cfr_eco1,period_ns,9.3006
+cfr_eco1,power_mw,312.766
+cfr_eco1,setup_slack_ns,0.331916
+cfr_eco1,synth_cells,89073
+cfr_eco1,timed_endpoints,96723
+cfr_eco1,wire_length_um,4.93947e+06
