@@ -64,8 +64,8 @@ The corners are ss 1.60 V 100 C (``ss_100C_1v60``), tt 1.80 V 25 C (``tt_025C_1v
 - The GDS is the layout's final GDS, which sign-off's DRC and LVS read. The SRAMs are placed as the kit's cells
   under their kit names (``sky130_sram_2kbyte_1rw1r_32x512_8`` four times, ``sky130_sram_1kbyte_1rw1r_32x256_8``
   six times) with the kit's layouts inside. The two SRAM layouts share ten bit-cell names, so the second set carries
-  a ``$1`` suffix. Every signal port has a label and a pin shape. The supplies have no label in the GDS, and they
-  meet the chip at the met5 shapes of the LEF.
+  a ``$1`` suffix. Every signal port has a label and a pin shape. In release 1.0 the supplies have no label in the GDS,
+  and they meet the chip at the met5 shapes of the LEF. Release 1.1 labels them (below).
 - The LEF has the signal pins with their antenna data, the supply pins on met5 at the strap ends, and obstructions
   that close met1 to met4 over the whole die but for a notch one routing pitch around each signal pin. On met5 only
   the straps are obstructions, and met5 between them is free.
@@ -77,6 +77,50 @@ The corners are ss 1.60 V 100 C (``ss_100C_1v60``), tt 1.80 V 25 C (``tt_025C_1v
 - The SDC are the block's own, unchanged. They source ``cfr_common.sdc`` beside them and the sign-off tool's port
   budget helper by its installed path, ``/opt/signoff/sdc.tcl``, which is not delivered with the views. They take their port budgets from the mean clock arrival once ``clock_tree_built`` is set to 1, and
   leave out the ports' driving cell, as for the views, when the environment sets ``CFR_TIMING_VIEW``.
+
+Release 1.1
+-----------
+
+Release 1.1 (interface notes, ``STATUS`` bits 6 and 7) is an ECO on release 1.0's layout. ``make eco1-handoff``
+builds the same views from the ECO layout into ``build/cfr_eco1/handoff/`` and checks them as above, and ``make
+eco1-handoff-report`` prints their figures. What the sections below give for release 1.0 holds for release 1.1, with
+these differences, read from the views of run 012:
+
+- The outline, the pin table, the LEF's pins and obstructions, the supply straps and feed points and the SDC are
+  the same.
+- The GDS labels VPWR and VGND on each of the LEF's 258 supply pin shapes (128 and 130), with the text on met5's
+  label purpose (72/5) and the shape on its pin purpose (72/16), and the view check requires them.
+- Scan chains 2 and 5 hold 2,734 flops each, with the new flags ``u_registers.u_file.stage1_regrowth_flag`` and
+  ``stage2_regrowth_flag``. The chain file of release 1.1 replaces release 1.0's.
+- Clock insertion is 3 to 8 ps longer (mean register latency of ``core_clk`` 4.987 ns at the slow corner).
+- The router took some capture bus nets round the new cells, so the slow-corner port timing of single capture bits
+  moved by -0.70 to +0.21 ns. The worst slack of each group at the slow corner, in ns:
+
+.. list-table:: Worst setup slack at the slow corner, func (timing views)
+   :header-rows: 1
+
+   * - ports
+     - release 1.0
+     - release 1.1
+   * - ``cap_in_data``
+     - 1.285
+     - 1.445
+   * - ``cap_out_data``
+     - 0.562
+     - 0.207
+   * - ``in_data``
+     - 2.495
+     - 2.644
+   * - ``out_data``
+     - 2.067
+     - 1.874
+   * - ``reg_rdata``
+     - 5.546
+     - 5.524
+
+The typical and fast corners moved by less than 0.3 ns on any bit, and the hold slack of every group at the fast
+corner by less than 6 ps. The block draws 312.8 mW on the workload, and its static drop is 0.46% on VPWR, as in
+release 1.0 (run 012).
 
 Outline and pins
 ----------------
@@ -401,6 +445,8 @@ Make targets
      - the same, and prints the pin table, clock insertion, port budgets and scan chains of these notes
    * - ``make final``, ``make gds``
      - the routed database, DEF, netlist and GDS in ``build/cfr/pnr/``
+   * - ``make eco1-handoff``, ``make eco1-handoff-report``
+     - the same for release 1.1, from the ECO layout in ``build/cfr_eco1/pnr/``, views in ``build/cfr_eco1/handoff/``
 
 With the layout up to date, ``make handoff`` takes about 70 s at four threads: one session for the abstract and
 netlists, six for the timing views and 18 s for the check.

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds two sticky bits to ``STATUS``: bit 6 ``STAGE1_REGROWTH`` and bit 7 ``STAGE2_REGROWTH``, set whenever
+one of the stage's four regrowth counters counts an event (also at 0xFFFF), cleared by writing one and by the core
+reset (interface notes, register map). Every other bit and register behaves as in release 1.0.
+
+The change is an ECO on release 1.0's routed database, which stays as it is: release 1.0's RTL, constraints and
+flow scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0 before it. The RTL, model
+and testbench changes are patches in ``eco/``. The block has no spare cells, so this is an all-layer ECO, not a
+metal-only one: the ECO copies the new logic's 154 cells and two flops into free rows beside the register file,
+removes the 42 cells that fed the old read data bits, routes the touched nets again and repairs their timing with
+every start cell held in place. No start cell moved or changed size. The outline, the pins and their order, the
+supply grid and feed points, the clock tree (but for its two new sinks) and the scan ports are those of release 1.0.
+
+.. list-table:: Release 1.1 against release 1.0 (sign-off runs 012 and 010)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, func, ss
+     - +0.330 ns
+     - +0.332 ns
+   * - hold slack, ff
+     - +0.128 ns
+     - +0.129 ns
+   * - setup slack, shift, ss
+     - +6.60 ns
+     - +5.94 ns
+   * - placed cells (without antenna diodes)
+     - 101,744 (101,615)
+     - 101,929 (101,800)
+   * - synthesized cells
+     - 89,081
+     - 89,073
+   * - clock insertion at ss, skew
+     - 5.280 ns, 0.496 ns
+     - 5.286 ns, 0.496 ns
+   * - power on the workload, IR drop
+     - 312.8 mW, 0.46%
+     - 312.8 mW, 0.46%
+   * - ECO changes
+     -
+     - 227 cells added, 42 removed, 0 resized, 0 moved, 792 nets routed again
+
+The delivered GDS of release 1.1 labels VPWR and VGND on every supply pin shape of the LEF (met5, label and pin
+purposes), and the hand-off check requires those labels. Release 1.0's GDS stays as it was signed off, without them.
+
+What changes for the chip: the timing views, netlists, SPEF, GDS and scan chain file of release 1.1 replace those of
+release 1.0. Scan chains 2 and 5 hold one flop more (2,734). The port timing at the slow corner moved by up to 0.7 ns
+on single capture bus bits, whose nets the router took again round the new cells, and the worst ``cap_out_data``
+bit keeps 0.207 ns of its budget at ss (0.562 ns in release 1.0). The integration notes give the figures.
+
+Open after release 1.1, besides what stays open after release 1.0:
+
+- The router routed again 372 nets whose pins did not change, 11 of them capture bus nets and 22 clock nets.
+- The ECO's incremental global routing left 8 gcell edges over their adjusted capacity, all with free tracks.
+- The LEF and the LVS netlist of release 1.1 have not been read by a chip-level router or LVS either.
+
 Release 1.0
 -----------
 
@@ -10,8 +70,8 @@ everything from a clean checkout with ``make signoff``: synthesis of both kits, 
 their check, the own checks, the whole sign-off of ``cfr`` and the reference's checks. It gave ``SIGNOFF PASS cfr``
 with 31 checks passed (frozen, levels and faults had nothing to judge).
 
-What is signed off
-------------------
+What is signed off in release 1.0
+---------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +116,8 @@ The IHP reference synthesizes to 136,479 cells, and the bench passes on its RTL 
 from three random starts and from all ones. Its gate-level run on a final netlist has nothing to read, since the
 reference is not laid out, and stands in ``signoff/pending``.
 
-What stays open
----------------
+What stays open after release 1.0
+---------------------------------
 
 - The clock tree reaches the registers in 17 levels, with insertion above a period at the slow corner (5.28 ns)
   and 0.44 ns of skew at the registers there after routing (sign-off's clock skew figure is 0.50 ns). A hand-built
@@ -70,18 +130,19 @@ What stays open
   (first placement of run 010, the same in run 011). Both route with no overflow.
 - Four mutants survive, each changing nothing visible at the ports (verification notes).
 
-Known weaknesses
-----------------
+Known weaknesses of release 1.0
+-------------------------------
 
 - The port budgets assume a buf_4 driving every input. The timing views are written without it; at the ports the
   least hold slack then is 0.117 ns (``cap_in_data``, fast corner), and the chip must meet the views' hold arcs.
 - The timing views carry the reset inputs as setup arcs against both clocks. The chip must time the resets as
   asynchronous inputs, as the integration notes say.
-- The GDS has no labels on VPWR and VGND. Sign-off's LVS reads the supplies from the layout and passes.
+- The GDS of release 1.0 has no labels on VPWR and VGND (release 1.1 has them). Sign-off's LVS reads the supplies
+  from the layout and passes.
 - The LEF abstract has not been read by a chip-level router, nor the LVS netlist run through a chip-level LVS.
 
-Views delivered
----------------
+Views delivered with release 1.0
+--------------------------------
 
 ``make handoff`` writes them to ``build/cfr/handoff/`` and ends with ``scripts/check_views.py``, which holds them to
 the layout. The integration notes describe each and which step at chip level it serves.

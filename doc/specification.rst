@@ -421,6 +421,9 @@ planned figure is therefore what G = 3 gives, about 89,000 cells at synthesis an
    * - placed and routed, release 1.0 (commit 5e9f555)
      - 101,744 (101,615 without antenna diodes)
      - 010, 011
+   * - release 1.1, the ECO on release 1.0 (synthesis of the patched RTL 89,073)
+     - 101,929 (101,800 without antenna diodes)
+     - 012
 
 The placed count is sign-off's: it leaves out taps, fill and the SRAMs, and includes the clock trees (1,580 buffers
 in release 1.0), the cells of timing and hold repair, tie cells and the 129 antenna diodes. The target check

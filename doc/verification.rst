@@ -215,7 +215,9 @@ threshold's square exactly, for twelve thresholds with many bits set; peaks whos
 before the clip down to each bit; complex pulse taps in stage 2; and a saturation run of 144,600 cycles that drives
 the counters to 0xFFFF and past it. In the whole sign-off run of the routed block the bench caught 29 of 30 over all
 modules and 17 of 20 in control logic, and covered every RTL line and branch. The survivors below change nothing
-that a port can show.
+that a port can show. The whole sign-off of release 1.1 (run 012) drew its mutants from the release 1.1 RTL and
+caught the same 29 of 30 and 17 of 20, with the same four survivors, and its bench covered every line and branch of
+that RTL.
 
 .. list-table:: Survivors and why they stand
    :header-rows: 1
@@ -251,4 +253,14 @@ These scripts cover what the bench and sign-off do not, each seen to fail on a b
   DEF's, every port of the netlist is in the LEF and in each timing view, and the views' setup, hold and
   clock-to-output at the port registers agree with the block's own timing in the same session within 25 ps.
 
-``make checks`` runs the first four on the final netlist; ``make handoff`` ends with the fifth.
+``make checks`` runs the first four on the final netlist; ``make handoff`` ends with the fifth. For release 1.1,
+``make eco1-checks`` and ``make eco1-handoff`` run them on the ECO layout (the view check also requires the supply
+labels there), and ``make eco1-check-floorplan`` runs the floorplan and scan check on it. The ECO stage has two
+scripts of its own:
+
+- ``scripts/eco_cones.py`` traces the changed registers' fan-in cones in the new netlist. It stopped on a register
+  that the netlist lacks (a misspelt name, and the new flag asked of release 1.0's netlist) and on a changed
+  register whose clock is not its sibling's.
+- ``scripts/frozen_table.py`` writes sign-off's frozen table from the ECO's list of changes. It stopped on a line it
+  cannot read and on a list that names no new register. Sign-off's rebuilt check holds the committed table to the
+  one that the ECO writes.

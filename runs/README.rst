@@ -142,3 +142,14 @@ that decided something stands beside this table.
      - 101,744
      - 1.26
      - :doc:`011-release`
+   * - 012
+     - df64793
+     - release 1.1: ECO on release 1.0's database, whole sign-off of ``cfr_eco1`` with --record, PASS
+     - +0.332 (sign-off)
+     - 0.0
+     - +0.129 (sign-off)
+     - 8 and 9 over the adjusted capacity, with free tracks (ECO's incremental routing)
+     - 0
+     - 101,929
+     - 1.26
+     - :doc:`012-eco-release-1-1`
