@@ -153,3 +153,14 @@ that decided something stands beside this table.
      - 101,929
      - 1.26
      - :doc:`012-eco-release-1-1`
+   * - 013
+     - df64793
+     - release 1.1: clean checkout, make signoff, PASS for ``cfr`` and ``cfr_eco1``
+     - +0.332 (sign-off)
+     - 0.0
+     - +0.129 (sign-off)
+     - as run 012
+     - 0
+     - 101,929
+     - 1.26
+     - :doc:`013-release-1-1`
