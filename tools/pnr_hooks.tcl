@@ -15,3 +15,10 @@ set clock_tree_options [list -max_slew $clock_slew_aim -max_skew $clock_skew_lim
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# SPARE SLACK
+# laypnr's timing-driven placement and setup repair can give the slack beyond their target for area and power. The
+# setting is kept in the database, so a stage that sets it carries it to the later ones.
+proc spend_spare_slack {} {
+    set_opt_config -spend_slack 1
+}
