@@ -137,9 +137,9 @@ testbench and its runs are described in the verification notes.
        (run 007, +0.294 ns worst)
    * - R3-1
      - medium
-     - The clock tree of run 007 had 3,698 buffers in 19 levels and 5.3 ns of insertion at the slow corner, longer
-       than a period, with 0.5 ns of skew, so the 5% OCV acts on long uncommon branches and hold repair pays for
-       the skew.
+     - The clock tree of run 007 had 3,698 buffers in 19 levels and 5.3 ns of insertion at the slow corner (57% of
+       the period), with 0.5 ns of skew, so the 5% OCV acts on long uncommon branches and hold repair pays for the
+       skew.
      - The tree's slew aim is derived from sign-off's typical-corner limit (0.17 ns at the slow corner, was
        0.135 ns), which halves the buffers. A hand-built trunk, top level and taps with gate copies was built and
        measured and came out slower, since the tree builder balances each listed net on its own. The structure,

@@ -122,6 +122,16 @@ The typical and fast corners moved by less than 0.3 ns on any bit, and the hold 
 corner by less than 6 ps. The block draws 312.8 mW on the workload, and its static drop is 0.46% on VPWR, as in
 release 1.0 (run 012).
 
+The capture bits moved because the ECO's router routed again 372 nets that the ECO did not touch, 22 of them clock
+nets and 11 capture bus nets, and those cut the worst ``cap_out_data`` slack at the slow corner from 0.562 to
+0.207 ns. The ECO stage also did not stop on global-route overflow. It left 8 gcell edges over their adjusted
+capacity (9 after the timing round), all with free tracks. Release 1.1 stays as released, and its release notes
+list both points. A later ECO on this layout must hold the wires of every net that it does not touch, by routing
+only the changed nets with the others' wiring held (for example as special wiring in a scratch session) and
+splicing the result back. It must also stop on any global-route overflow that ``signoff/pending`` does not list.
+The figures are in the run record "012: release 1.1 as an ECO on release 1.0", sections What changed and What
+failed or went unchecked.
+
 Outline and pins
 ----------------
 

@@ -57,9 +57,17 @@ bit keeps 0.207 ns of its budget at ss (0.562 ns in release 1.0). The integratio
 
 Open after release 1.1, besides what stays open after release 1.0:
 
-- The router routed again 372 nets whose pins did not change, 11 of them capture bus nets and 22 clock nets.
-- The ECO's incremental global routing left 8 gcell edges over their adjusted capacity, all with free tracks.
+- The ECO's router routed again 372 nets that the ECO did not touch, 22 of them clock nets and 11 capture bus nets.
+  The capture bus nets among them cut the worst ``cap_out_data`` slack at the slow corner from 0.562 to 0.207 ns.
+- The ECO stage did not stop on global-route overflow, as release 1.0's route stage does. Its incremental global
+  routing left 8 gcell edges over their adjusted capacity (9 after the timing round), all with free tracks.
 - The LEF and the LVS netlist of release 1.1 have not been read by a chip-level router or LVS either.
+
+We keep release 1.1 as released, with both routing points listed. A later ECO on this layout must hold the wires of
+every net that it does not touch. It routes only the changed nets, with the other nets' wiring held (for example as
+special wiring in a scratch session), and splices the result back into the layout. It must also stop on any
+global-route overflow that ``signoff/pending`` does not list. The run record "012: release 1.1 as an ECO on release
+1.0" gives the figures in its sections What changed and What failed or went unchecked.
 
 Release 1.0
 -----------
@@ -119,11 +127,11 @@ reference is not laid out, and stands in ``signoff/pending``.
 What stays open after release 1.0
 ---------------------------------
 
-- The clock tree reaches the registers in 17 levels, with insertion above a period at the slow corner (5.28 ns)
-  and 0.44 ns of skew at the registers there after routing (sign-off's clock skew figure is 0.50 ns). A hand-built
-  trunk, top level and taps was built and measured and came out slower, since the tree builder balances each net
-  handed to it on its own (run 009). The clock gates are not copied among
-  their registers, because the tree builder's copies lengthened the tree.
+- The clock tree reaches the registers in 17 levels, with 5.28 ns of insertion at the slow corner (57% of the
+  period) and 0.44 ns of skew at the registers there after routing (sign-off's clock skew figure is 0.50 ns). A
+  hand-built trunk, top level and taps was built and measured and came out slower, since the tree builder balances
+  each net handed to it on its own (run 009). The clock gates are not copied among their registers, because the tree
+  builder's copies lengthened the tree.
 - The pulse tables' port 0 enables come from the register file's select, which reaches all six tables, and are not
   driven from beside the pins. Held there, they cost 0.2 ns of setup (run 009).
 - Two regions start above 60% at the first placement: the centre at 60.7% and the south row's west end at 61.5%

@@ -370,7 +370,7 @@ corner gives 1.6 times the typical slew on this tree and routing adds about a qu
      - the tree of run 007 gave 49.5 mW with 3,698 buffers; the register clock pins, which this tree keeps, take
        most of it
 
-The measured figures of the release run stand in the README. Insertion stays above a period at the slow corner, so
+The measured figures of the release run stand in the README. Insertion at the slow corner is 57% of the period, so
 the 5% OCV acts on the uncommon branches, and hold repair pays for the skew. A shorter tree would need the stage
 count cut, which the tree builder did not reach here.
 
