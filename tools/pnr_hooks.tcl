@@ -18,7 +18,13 @@ proc wiring_faults {} {
 
 # SPARE SLACK
 # laypnr's timing-driven placement and setup repair can give the slack beyond their target for area and power. The
-# setting is kept in the database, so a stage that sets it carries it to the later ones.
-proc spend_spare_slack {} {
-    set_opt_config -spend_slack 1
+# setting is kept in the database, so a stage that sets it carries it to the later ones, until one clears it.
+proc spend_spare_slack {{spend 1}} {
+    set_opt_config -spend_slack $spend
+}
+
+# NET LAYERS
+# laypnr keeps named nets to a range of routing layers, which its global and detailed routers follow.
+proc hold_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
 }
