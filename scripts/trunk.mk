@@ -1,0 +1,6 @@
+# CLOCK TRUNK
+# The routed core_clk trunk of release 1.2 against the path, layers and rule that its floorplan stage planned.
+.PHONY: r12-check-trunk
+r12-check-trunk: $(R12_DIR)/final.def $(R12_DIR)/clock_trunk.txt scripts/check_trunk.py $(OWN_PENDING)
+	$(PYTHON) scripts/check_trunk.py --def $(R12_DIR)/final.def --trunk $(R12_DIR)/clock_trunk.txt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --listed $(OWN_PENDING)
