@@ -4,6 +4,8 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 SIGNOFF = signoff
 STAMP = $(PYTHON) scripts/stamp.py
+# Misses of the project's own checks that stay, each with its reason, as signoff/pending lists sign-off's.
+OWN_PENDING = signoff/own_pending
 
 # On a workstation build/ is a link into a cache. A fresh checkout has none, so it gets a plain folder.
 $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
@@ -98,9 +100,12 @@ $(eval $(call bench_rules,cfr_ihp))
 # RELEASE 1.1
 include eco/eco1.mk
 ifneq ($(wildcard flow/layout.mk),)
-ifndef ECO1_VIEWS
+ifndef VIEWS_ONLY
 include flow/eco1.mk
 cfr_eco1_EQUIV_NETLIST = $(ECO1_DIR)/final.v
+include flow/r12.mk
+include scripts/clock.mk
+include scripts/trunk.mk
 endif
 endif
 $(eval $(call equivalence_rules,cfr_eco1))
@@ -129,8 +134,10 @@ eco1-signoff-ci: eco1-sources eco1-cases
 	$(SIGNOFF) run signoff/cfr_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_eco1.ci
 	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp_eco1.ci
 
-# Release 1.0 is built and signed off first, then the ECO of release 1.1 on its database.
+# Release 1.0 is built and signed off first, then the ECO of release 1.1 on its database, then release 1.2's second
+# layout of release 1.1. Release 1.2's clock targets take the clock power from its sign-off run.
 ECO1_SIGNOFF_INPUTS = eco1-final eco1-frozen eco1-check-floorplan eco1-checks eco1-handoff eco1-synth-ihp eco1-cases
+R12_SIGNOFF_INPUTS = r12-final r12-regions r12-check-floorplan r12-checks r12-handoff r12-compare-lef
 
 signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr.toml
@@ -138,11 +145,21 @@ signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(MAKE) --no-print-directory $(ECO1_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/cfr_eco1.toml
 	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only design,bench,size,gatesim
+	$(MAKE) --no-print-directory $(R12_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/cfr_r12.toml
+	$(MAKE) --no-print-directory r12-clock eco1-clock
 
 # CI
-# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them.
-CI_STEPS = check-tools signoff-ci synth synth-ihp $(CI_LAYOUT) early equiv checks handoff \
-    eco1-signoff-ci eco1-synth eco1-layout eco1-equiv eco1-check-floorplan
+# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. Release 1.0's
+# layout and release 1.2's run side by side, each on its own share of the cores.
+CI_STEPS = check-tools signoff-ci synth synth-ihp eco1-synth ci-layouts $(CI_LAYOUT) early equiv checks handoff \
+    eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan \
+    r12-signoff-ci r12-early r12-equiv r12-check-floorplan
+CI_LAYOUT_THREADS = 7
+
+.PHONY: ci-layouts
+ci-layouts:
+	$(MAKE) --no-print-directory -j2 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -158,6 +175,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/cfr_eco1 \
-	    $(BUILD)/cfr_ihp_eco1
+	    $(BUILD)/cfr_ihp_eco1 $(BUILD)/cfr_r12
 
 FORCE:

@@ -79,7 +79,7 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def $(ECO1_HANDOFF)/cfr.lef scripts/mer
 # for the ECO's final files and takes them as they are.
 ECO1_FINAL_FILES = $(addprefix $(ECO1_DIR)/,final.odb final.def final.v final_slow.spef final_typical.spef \
     final_fast.spef scan_chains.txt final.gds)
-ECO1_VIEWS = $(MAKE) --no-print-directory ECO1_VIEWS=1 BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_NETLIST) \
+ECO1_VIEWS = $(MAKE) --no-print-directory VIEWS_ONLY=1 BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_NETLIST) \
     CHECK_DIR=$(BUILD)/cfr_eco1/checks HANDOFF_CHECK_FLAGS=--supply-labels
 
 $(ECO1_HANDOFF)/cfr.lef: $(ECO1_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)

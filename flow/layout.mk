@@ -69,8 +69,9 @@ $(BUILD_DIR)/views/%.lef: $(SRAM_LEF_DIR)/%.lef
 	test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
 
 # STAGES
-# A make of the views of another layout (ECO1_VIEWS, flow/eco1.mk) takes that layout's final files as they are.
-ifndef ECO1_VIEWS
+# A make of the views of another layout (VIEWS_ONLY, flow/eco1.mk and flow/r12.mk) takes that layout's final files as
+# they are.
+ifndef VIEWS_ONLY
 # Each stage reads the database of the one before and saves its own.
 $(eval $(call stage_stamp,floorplan,$(NETLIST) flow/cfr/pins.tcl))
 $(eval $(call stage_stamp,gplace,$(BUILD_DIR)/floorplan.odb))
