@@ -116,3 +116,20 @@ r12-early: $(R12_DIR)/place.odb
 
 r12-signoff-ci: eco1-sources eco1-cases
 	$(SIGNOFF) run signoff/cfr_r12.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_r12.ci
+
+# PICTURES
+# The layout, and the clock distribution over it: the clock nets' wires on met3 and met4, with the trunk's buffers,
+# the tree builder's buffers (both clocks), the clock gates and their delay buffers highlighted. The copies in doc/
+# are these pictures.
+$(R12_DIR)/clock_cells.txt: $(R12_DIR)/final.def
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -E '^ +- (clk_trunk_|clk_delay_|clkbuf_|[^ ]*u_clock_gate\.u_gate )' \
+	    | awk '{print $$2}' > $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
+$(R12_DIR)/clock.png: $(R12_DIR)/final.def $(R12_DIR)/clock_cells.txt scripts/layout_picture.py
+	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$< -rd lefs='$(LAYOUT_LEFS)' -rd highlight=$(R12_DIR)/clock_cells.txt \
+	    -rd clock_only=1 -rd png=$@ -r scripts/layout_picture.py
+
+.PHONY: r12-clock-picture
+r12-clock-picture: $(R12_DIR)/clock.png

@@ -1,6 +1,7 @@
 # Run as: klayout -zz -rd layout=DEF -rd lefs="TECH.lef CELLS.lef ..." -rd png=FILE -r scripts/layout_picture.py
-# Optional: -rd area="X0 Y0 X1 Y1" draws only that window (um), and -rd highlight=FILE highlights the instances
-# named in FILE, one DEF name a line.
+# Optional: -rd area="X0 Y0 X1 Y1" draws only that window (um), -rd highlight=FILE highlights the instances
+# named in FILE, one DEF name a line, and -rd clock_only=1 leaves out the signal nets' wires and
+# the standard cells but those highlighted.
 # openroad draws the DEF three times larger than wanted, because it leaves out cells under a pixel, and KLayout
 # scales the picture down. Of a routed DEF it shows the wires on met3 and met4, which carry the long routes.
 import os
@@ -24,6 +25,9 @@ foreach control {Nets/Power Nets/Ground Layers/li1 Layers/met1 Layers/met2 Layer
 }
 if {[info exists ::env(LAYOUT_AREA)]} {
     lappend options -area $::env(LAYOUT_AREA)
+}
+if {[info exists ::env(LAYOUT_CLOCK_ONLY)]} {
+    lappend options -display_option [list Nets/Signal false] -display_option [list Instances/StdCells/* false]
 }
 
 # HIGHLIGHT
@@ -86,6 +90,8 @@ with tempfile.TemporaryDirectory() as folder:
                   file=sys.stderr)
             sys.exit(1)
         environment["LAYOUT_AREA"] = " ".join(corners)
+    if "clock_only" in globals():
+        environment["LAYOUT_CLOCK_ONLY"] = "1"
     if "highlight" in globals():
         if not os.path.isfile(highlight):  # noqa: F821
             print(f"layout_picture: no highlight file {highlight}", file=sys.stderr)  # noqa: F821

@@ -124,6 +124,15 @@ proc downsize_cells {candidate_slack setup_margin hold_margin} {
         [worst_slack -max -corner slow] [worst_slack -min]]
 }
 
+# TAPS
+# The router leaves the taps locked, and release 1.0's ECO stage, which follows this one, frees every locked cell
+# after its legalization, so that its next round of repair may move taps off their rows' wells. Firm, they stay.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # SPARE SLACK
 # Repairs on routed wires give no slack away: on the long nets between the pulse tables and the generators the weak
 # cells that they chose with it lost 0.2 ns more at sign-off than in the flow.
@@ -158,22 +167,23 @@ global_route -start_incremental
 set cells [logic_cells $block]
 downsize_cells $recover_candidate_slack $recover_setup_margin $eco_hold_margin
 set cells [report_growth $block recover "power recovery" $cells]
+# Only the cells that this stage locked are set free again, so that the taps and the fixed cells stay as they were.
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     } else {
         lappend changed $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 set rerouted 0
 foreach inst $changed {
