@@ -29,3 +29,18 @@ cfr_eco1,setup_slack_ns,0.331916
 cfr_eco1,synth_cells,89073
 cfr_eco1,timed_endpoints,96723
 cfr_eco1,wire_length_um,4.93947e+06
+cfr_r12,bench_latency_cycles,584
+cfr_r12,bench_samples_per_cycle,2
+cfr_r12,cell_area_um2,1.24612e+06
+cfr_r12,core_area_um2,4.61053e+06
+cfr_r12,die_area_um2,4.65861e+06
+cfr_r12,excepted_endpoints,11668
+cfr_r12,exceptions,18
+cfr_r12,hold_slack_ns,0.096558
+cfr_r12,max_delays_ns,87.9018
+cfr_r12,period_ns,9.3006
+cfr_r12,power_mw,306.081
+cfr_r12,setup_slack_ns,0.376724
+cfr_r12,synth_cells,89073
+cfr_r12,timed_endpoints,96724
+cfr_r12,wire_length_um,4.73486e+06
