@@ -5,8 +5,10 @@ The plan was reviewed from the requirements and the plan alone, by reviewers who
 below was shown with a failing case worked through the plan, and the plan was changed before the RTL was written. A
 second review of the plan later added four cases (R2-1 to R2-4), and a review of the signed-off layout five more
 (R3-1 to R3-5). The plan's change after release 1.0 (the regrowth status bits, made as an ECO) was reviewed in the same
-way (DR-12 to DR-14), and a review of release 1.0's records and sign-off reports added R4-1 to R4-3. Bench runs are named by their plusarg; the
-testbench and its runs are described in the verification notes.
+way (DR-12 to DR-14), and a review of release 1.0's records and sign-off reports added R4-1 to R4-3. The plan of
+release 1.2 (a second layout with a planned clock distribution, and power recovery) added DR-15 to DR-18, and a
+review of release 1.1 added R5-1 to R5-3. Bench runs are named by their plusarg; the testbench and its runs are
+described in the verification notes.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +220,66 @@ testbench and its runs are described in the verification notes.
      - The GDS merge labels every supply pin shape of the block's LEF on met5's label purpose. The hand-off check
        requires the labels in release 1.1 and failed on a missing one. Release 1.0's GDS stays as signed off.
      - ``make eco1-handoff`` and the ``cfr_eco1`` sign-off's LVS on the labelled GDS (run 012)
+   * - DR-15
+     - high
+     - Insertion falls from 5.29 ns to at most 3.8 ns, so the registers are clocked at least 1.49 ns earlier against
+       the pin. Sign-off's port budgets count from the mean register arrival and still pass, and the frozen check sees
+       no timing, but a chip tree balanced to release 1.1 would lose about 0.7 ns of hold at the flops that take
+       ``out_`` and ``cap_out_`` at the fast corner.
+     - Release 1.2 is a physical drop-in only. The integration notes give the mean register arrival at each corner
+       beside release 1.1's and say that the chip's tree must be balanced to the new views. As built, the mean
+       arrival moved the other way, 0.5 ns later at the slow corner, which the chip must also follow.
+     - the hand-off view check of release 1.2 beside release 1.1's, the clock figures of both (run 016), and the
+       integration notes
+   * - DR-16
+     - high
+     - About seven of the twelve levels lie above the taps, leaving about five below. Two five-stage branches can
+       differ by 0.5 ns, the gate adds its own delay, and the tree builder run on tap nets does not balance gated
+       against free branches. A mean without derates at one corner also does not bound the derated offset that cost
+       release 1.1 0.76 ns.
+     - Each gated branch is balanced on its measured arrival after the tree is built, as a scripted step, against
+       the free registers of its floorplan region. Targets: within 0.10 ns at ss and ff, and at most 0.35 ns of
+       derated offset after pessimism removal on paths between gated and free registers. Taps with region trees were
+       tried four ways and dropped (run 014); the tree builder's tree below the held trunk kept every gated branch
+       within 0.10 ns, and the derated offset target is missed (listed).
+     - ``make r12-clock`` on the final layout (``scripts/clock_figures.tcl``), and the worst paths of run 016
+   * - DR-17
+     - medium
+     - The clock pin faces the west pulse table, so a straight trunk hits the macro. Going round it adds about
+       210 um north or south and 500 um along the table inside an ``in_`` corridor of about 180 um. Planned on met4,
+       the trunk would also change layer at every met4 supply strap.
+     - Horizontal trunk runs are on met3 and vertical ones on met4, and the trunk's nets are held to those layers. The
+       floorplan script fixes the trunk's path through the south ``in_`` corridor with a ``clkbuf_16`` at each end of
+       the corridor leg, and the detour is counted in the level and insertion budget. The port's leg from the pin
+       runs partly on met3 down the die's edge (listed).
+     - ``make r12-check-floorplan`` (``scripts/check_trunk.py``: buffers, rule, layers, corridor, macros) and the
+       clock budget in the specification
+   * - DR-18
+     - medium
+     - A second full-size flow in CI was estimated from other tools' run times at about 70 minutes, past the
+       30-minute aim. The clean-checkout CI of release 1.1 took 16 minutes with release 1.0's full-size flow and the
+       ECO, so the estimate does not hold here, but the added flow still needs room.
+     - Release 1.2's flow runs beside release 1.0's in CI, each on seven threads, and the measured CI time goes into
+       the release record. No check was dropped.
+     - the clean-clone CI run of run 016
+   * - R5-1
+     - low
+     - The specification, release notes and README say that release 1.1's insertion stays above a period at the slow
+       corner, while 5.28 ns is 57% of the 9.30 ns period.
+     - The wording gives the share of the period.
+     - the specification's clock distribution section, the release notes, the README
+   * - R5-2
+     - medium
+     - The ECO's router routed again 372 nets that the ECO did not touch, 22 clock and 11 capture bus nets among
+       them, and the worst ``cap_out_data`` slack at ss fell from 0.562 to 0.207 ns. The ECO stage also did not stop
+       on global-route overflow (8 to 9 gcell edges).
+     - Release 1.1 stays as released, with both listed. The release notes and integration notes say what a later ECO
+       must do: hold the wires of the nets that it does not touch, and stop on overflow that is not listed.
+     - the release notes and integration notes, release 1.1 sections
+   * - R5-3
+     - medium
+     - The clock structure of releases 1.0 and 1.1 is the tree builder's default under a slew aim, not designed from
+       the data flow.
+     - Release 1.2 plans the trunk from the floorplan and balances the gated branches by a scripted step; its record
+       compares both trees by the same script.
+     - runs 014 and 016

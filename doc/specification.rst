@@ -557,3 +557,93 @@ The base has no spare cells, so this is an all-layer ECO. Its own targets are si
 ``signoff/cfr_eco1.toml``, set from this plan before the first run: at most 250 cells added (the cones and flops,
 and about 90 for repair), 200 removed, 10 resized, none moved, and 1,000 nets routed again (about 300 nets gain or
 lose a pin, and the router may rip up their neighbours).
+
+Release 1.2 second layout
+-------------------------
+
+Release 1.2 lays release 1.1's netlist out again, with the clock distribution planned from the floorplan and with
+power given back. The function, the RTL (release 1.0's with the release 1.1 patch) and the IHP reference
+(``cfr_ihp_eco1``) are release 1.1's. The stages that do not change run release 1.0's scripts with release 1.2's
+settings (``flow/cfr_r12/``), in ``build/cfr_r12``, and sign-off is ``signoff/cfr_r12.toml``. Releases 1.0 and 1.1
+build from their own scripts as before.
+
+The block replaces release 1.1 at the chip. The floorplan stage is release 1.0's, so the outline, the signal pins,
+the met5 supply pins and the macros' places are release 1.1's, and ``make r12-compare-lef`` holds the abstract to
+release 1.1's but for its obstructions. Sign-off's frozen check holds the ports, pins, pin order and outline to
+release 1.1's final DEF. The timing views change: the chip's clock tree must be balanced to release 1.2's
+(integration notes, design review DR-15).
+
+Power before any change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes 312.8 mW on the workload at the typical corner (sign-off's power check, split by
+``scripts/power_split.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+     - what sets it
+   * - registers
+     - 21,954
+     - 100.9
+     - the clock pins of the scan flops, 0.040 pJ a cycle each whatever their size or clock slew
+   * - macros
+     - 10
+     - 116.7
+     - 68.0 mW that the limits add for the SRAMs, and 48.7 mW of their Liberty power
+   * - clock network
+     - 1,612
+     - 44.1
+     - 1,088 leaf buffers (31.0 mW, of which the flops' clock pins take about 14 mW), 492 buffers above them
+       (13.0 mW), 31 gates (0.1 mW)
+   * - combinational
+     - 78,234
+     - 51.1
+     - the logic's nets; the placer's 7,514 rebuffering cells drive nets that take 12.3 mW, hold cells 1.1 mW
+
+The largest switching nets are the clock tree's (0.05 to 0.10 mW each, ``clkbuf_16`` at the upper levels). Off the
+clock, the largest are the nets of the placer's rebuffering cells (up to 0.04 mW). Registers and macros (217.6 mW)
+do not change with the layout, so 300 mW leaves 82.4 mW for the clock and the logic, which take 95.2 mW. The plan
+takes the 12.8 mW from the clock tree (6 mW, to the 38 mW target), placement and repair that give spare slack back
+instead of buffering and upsizing (4 mW), a downsizing step on the routed layout (2 mW) and fewer hold cells.
+
+Clock budget
+~~~~~~~~~~~~
+
+The ``core_clk`` pin sits on the west edge at y 875.5 um, facing the west pulse table (480 x 398 um at x 55.7,
+y 680.0 um with a 10 um halo), which blocks met1 to met4. The corridor south of it, between the halo and the south
+macro row, runs from y 486.4 to 670.0 um and holds the ``in_`` pins below the table. The trunk leaves the pin on
+the west edge, goes down 300 um to a ``clkbuf_16`` in the middle of the corridor at x 11 um, east 1,305 um along
+the corridor on met3 and up 300 um on met4 to a second ``clkbuf_16`` at the core's middle, about 1,900 um of wire
+against 1,320 um in a straight line. The plan allowed 12 levels at about 0.31 ns, release 1.0's mean, which gives
+3.7 ns. Measured on the routed trunk at the slow corner, the two trunk stages take 0.44 and 0.79 ns behind the port's
+0.11 ns (1.3 ns in all), since each drives 0.2 to 0.3 pF of trunk and the second sees a 0.3 ns slew. That leaves
+2.5 ns for about ten levels below the middle, 0.25 ns a level, under what the tree builder's stages take there (0.33
+to 0.58 ns). Skew at the registers and the gated branches do not depend on the insertion and keep their targets.
+
+Clock distribution of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs as follows (``flow/cfr_r12/floorplan.tcl`` and ``cts.tcl``):
+
+- The floorplan stage places the trunk's two ``clkbuf_16`` as fixed cells, with 4 um of soft blockage round each,
+  gives the port's net and the trunk net a rule of double width and double spacing on met3 and met4, holds both
+  nets to met3 and met4, and writes the planned path for the floorplan check.
+- The clock tree stage moves each of the 31 clock gates (behind their wrapper) to the centre of the registers that
+  it gates, holds the trunk's cells and nets, and runs the tree builder once below the trunk, through the gates,
+  with the SRAM clock pins as sinks beside their registers. ``reg_clk`` gets its own small tree in the same run.
+- A scripted step then compares, at the slow corner without derates, the mean arrival of each gated branch with
+  the free registers of its region, for ten regions of the floorplan: the west table side, stage 1, a centre column
+  of 440 um round the middle, stage 2 and the east table side, each split at the core's middle into a south half
+  (lane 0) and a north half (lane 1). A branch more than 0.06 ns early gets a delay buffer in front of its gate, and
+  one more than 0.06 ns late takes its clock one level further up. The step stops when no branch moves, at most
+  after eight rounds.
+
+The plan's taps at the centres of the regions, with a region tree below each, were built and measured four ways
+(run 014). With the regions' registers spread as the placement leaves them, the region trees took 5 to 13 levels,
+and balancing them and their gated branches through the taps took insertion past release 1.1's (5.2 to 6.6 ns at
+the slow corner). The tree builder's own tree below the held trunk balanced the gated branches within 0.07 ns
+before the scripted step, and was kept.

@@ -264,3 +264,25 @@ scripts of its own:
 - ``scripts/frozen_table.py`` writes sign-off's frozen table from the ECO's list of changes. It stopped on a line it
   cannot read and on a list that names no new register. Sign-off's rebuilt check holds the committed table to the
   one that the ECO writes.
+
+Release 1.2 runs the same checks on its own layout (``make r12-checks``, ``make r12-handoff`` with the supply
+labels, ``make r12-check-floorplan``) and adds these, each seen to fail on edited inputs:
+
+- ``scripts/check_trunk.py`` holds the routed ``core_clk`` trunk to the floorplan's plan: the trunk buffers at their
+  planned places, the double-width rule on every trunk net, horizontal runs over 10 um on met3 and vertical ones on
+  met4, no trunk wire over a macro, and the run past the west table inside the ``in_`` corridor. It failed on a
+  moved buffer, a changed master, a run on another layer, a run over a macro or out of the corridor, a missing net
+  and an unreadable routing word. ``make r12-check-floorplan`` runs it with the floorplan and scan check.
+- ``scripts/compare_lef.py`` holds release 1.2's abstract to release 1.1's: macro, class, size, every pin with its
+  direction, use and shapes, and the pin order must be equal, and only the obstructions may differ. It failed on a
+  moved pin, a renamed pin, a changed size and two pins swapped in order (``make r12-compare-lef``).
+- ``scripts/clock_figures.tcl`` reads a final layout at one corner and mode, and ``scripts/clock_targets.py`` holds
+  the figures to the clock targets of the specification's release 1.2 section (``make r12-clock``; ``make
+  eco1-clock`` prints release 1.1's beside them without targets). The targets failed on a figure moved past each
+  limit, a missing or cut-short figures file, a repeated run and a missing power report.
+- ``scripts/power_split.py`` splits a sign-off power run by group, unit and origin of each cell. It stopped on a
+  missing folder, a cut-short report, an instance table that does not cover the netlist and a missing Liberty.
+
+A miss of these checks that stays is a row of ``signoff/own_pending`` with its figure and reason (the trunk's port
+leg, and the clock targets for levels, insertion and derated offset); the check prints the row's reason with the
+miss and does not count it, and prints a note for a row that no longer matches.
