@@ -228,7 +228,8 @@ described in the verification notes.
        ``out_`` and ``cap_out_`` at the fast corner.
      - Release 1.2 is a physical drop-in only. The integration notes give the mean register arrival at each corner
        beside release 1.1's and say that the chip's tree must be balanced to the new views. As built, the mean
-       arrival moved the other way, 0.5 ns later at the slow corner, which the chip must also follow.
+       arrival moved the other way, 0.38 ns later at the slow corner in the timing views, which the chip must follow
+       as well.
      - the hand-off view check of release 1.2 beside release 1.1's, the clock figures of both (run 016), and the
        integration notes
    * - DR-16

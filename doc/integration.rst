@@ -132,6 +132,85 @@ splicing the result back. It must also stop on any global-route overflow that ``
 The figures are in the run record "012: release 1.1 as an ECO on release 1.0", sections What changed and What
 failed or went unchecked.
 
+Release 1.2
+-----------
+
+Release 1.2 is a second layout of release 1.1's netlist. ``make r12-handoff`` builds the same views from it into
+``build/cfr_r12/handoff/`` and checks them as above, with the supply labels, and ``make r12-handoff-report``
+prints their figures. ``make r12-compare-lef`` holds its LEF to release 1.1's. Read from the views of run 016:
+
+- The outline, the pin table, the LEF's pins, the supply straps and feed points, the supply pin shapes and their
+  labels, and the SDC are release 1.1's. The LEF's obstructions differ.
+- The nine scan chains hold the same flops in another order (2,733 and 2,734 flops on ``core_clk``, 83 on
+  ``reg_clk``), so release 1.2's chain file replaces release 1.1's.
+- The timing views change, and the chip's clock tree must be balanced to them. The registers are clocked later
+  against the clock pin, not earlier as the plan expected, since the trunk's two stages take 1.3 ns at the slow
+  corner:
+
+.. list-table:: Mean register latency of ``core_clk`` in the timing views (ns)
+   :header-rows: 1
+
+   * - corner
+     - release 1.1
+     - release 1.2
+     - change
+   * - slow
+     - 4.987
+     - 5.369
+     - +0.382
+   * - typical
+     - 2.754
+     - 2.947
+     - +0.193
+   * - fast
+     - 1.832
+     - 1.952
+     - +0.120
+
+A chip tree balanced to release 1.1 would see release 1.2's port registers clocked up to 0.38 ns late: hold at the
+block's registers that take ``in_`` and ``cap_in_`` loses that much, and so does setup at the chip's flops that
+take ``out_`` and ``cap_out_``.
+``reg_clk``'s mean latency is 2.266, 1.248 and 0.827 ns (release 1.1: 1.579, 0.882 and 0.585 ns). Against the views'
+own budgets, which count from the mean arrival, the worst slack of each group is:
+
+.. list-table:: Worst setup slack at the slow corner and hold slack at the fast corner, func (timing views, ns)
+   :header-rows: 1
+
+   * - ports
+     - setup, release 1.1
+     - setup, release 1.2
+     - hold, release 1.1
+     - hold, release 1.2
+   * - ``cap_in_data``
+     - 1.445
+     - 1.329
+     - 0.117
+     - 0.152
+   * - ``cap_out_data``
+     - 0.207
+     - 0.837
+     - 0.305
+     - 0.205
+   * - ``in_data``
+     - 2.644
+     - 2.658
+     - 0.164
+     - 0.217
+   * - ``out_data``
+     - 1.874
+     - 2.047
+     - 0.190
+     - 0.153
+   * - ``reg_rdata``
+     - 5.524
+     - 3.668
+     - 0.682
+     - 0.788
+
+The block draws 306.1 mW on the workload (312.8 mW in release 1.1), and its static drop is 0.43% on VPWR
+(run 016). What the chip does not redo: the floorplan slot, the pin connections, the supply connections and the
+GDS's labels stay as they are for release 1.1.
+
 Outline and pins
 ----------------
 

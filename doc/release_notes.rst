@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a second layout of release 1.1's netlist, with a clock trunk planned from the floorplan and power
+given back. The function, the registers and the IHP reference are release 1.1's, and releases 1.0 and 1.1 still
+build and sign off from their own scripts, byte for byte. The block replaces release 1.1 at the chip physically:
+the outline, the signal pins, the met5 supply pins and the macros' places are the same, and its abstract differs
+from release 1.1's only in its obstructions. Its timing views differ, so the chip's clock tree must be balanced to
+them (integration notes).
+
+What changed in the layout:
+
+- ``core_clk`` enters through a trunk of two ``clkbuf_16``, one in the ``in_`` corridor south of the west pulse
+  table and one at the core's middle, on met3 and met4 at double width and spacing. The tree builder builds the tree
+  below the trunk, through the clock gates, each of which now sits at the centre of the registers that it gates. A
+  scripted step holds every gated branch within 0.10 ns of the free registers of its floorplan region.
+- Placement and repair give spare slack back for power, the tree aims at 0.20 ns at the slow corner (0.17 ns), and
+  a recovery stage takes cells with more than 1.2 ns of slack to the next weaker drive on the routed layout. The
+  ECO rounds keep 0.55 ns of setup and 20% of slew and load in hand.
+
+.. list-table:: Release 1.2 against release 1.1 (sign-off runs 016 and 012, clock figures by the project's script)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power on the workload, of it clock
+     - 312.8 mW, 44.1 mW
+     - 306.1 mW, 38.8 mW
+   * - setup slack, func, ss / shift, ss
+     - +0.332 / +5.94 ns
+     - +0.377 / +5.78 ns
+   * - hold slack, ff
+     - +0.129 ns
+     - +0.097 ns
+   * - clock levels, insertion and skew at ss (without derates)
+     - 16, 5.354 ns, 0.416 ns
+     - 13, 5.796 ns, 0.306 ns
+   * - gated branches against their region, ss
+     - -0.094 to +0.195 ns
+     - -0.089 to +0.081 ns
+   * - placed cells, IR drop
+     - 101,929, 0.46%
+     - 102,010, 0.43%
+
+Open after release 1.2, each listed with its figure and the attempts behind it:
+
+- Power is 306.1 mW against the goal of 300 mW (``signoff/pending``). Registers and SRAMs take 217.6 mW that no
+  layout changes.
+- The clock misses four targets (``signoff/own_pending``): 13 levels against 12, 5.80 ns of insertion against 3.8,
+  0.64 ns of derated offset between gated and free registers against 0.35, and 38.8 mW of clock power against 38.
+  The trunk's two stages take 1.3 ns at the slow corner, and taps with region trees, the plan's structure, came out
+  deeper and slower in four trials (run 014).
+- The trunk's port leg runs 98 um on met3 down the die's west edge, against met3's direction.
+- The centre (60.2%) and the south row's east end (61.0%) start above 60% at the first placement.
+
 Release 1.1
 -----------
 

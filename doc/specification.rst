@@ -647,3 +647,45 @@ The plan's taps at the centres of the regions, with a region tree below each, we
 and balancing them and their gated branches through the taps took insertion past release 1.1's (5.2 to 6.6 ns at
 the slow corner). The tree builder's own tree below the held trunk balanced the gated branches within 0.07 ns
 before the scripted step, and was kept.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock targets are measured by ``scripts/clock_figures.tcl`` on the final layout, without derates but for the
+offset, and held by ``make r12-clock`` (``scripts/clock.mk``). A target that the layout misses stands in
+``signoff/own_pending`` with its figure and reason, and the check prints it without failing; any other miss fails
+``make signoff``. Release 1.1's figures by the same script, and run 016's, are in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - basis
+   * - levels from the ``core_clk`` pin to the deepest sink
+     - at most 12 (16; 13, listed)
+     - two trunk stages and about ten below the middle
+   * - insertion at the slow corner
+     - at most 3.8 ns (5.354; 5.796, listed)
+     - 12 stages of about 0.31 ns
+   * - skew at the registers, slow corner
+     - at most 0.35 ns (0.416; 0.306)
+     - the tree builder's 0.15 ns bound and what routing adds
+   * - each gated branch against the free registers of its region, slow and fast corner
+     - within 0.10 ns (up to 0.195; up to 0.089)
+     - the scripted balancing step's 0.06 ns and what routing adds
+   * - derated clock offset between gated and free registers, setup at ss and hold at ff
+     - at most 0.35 ns (0.724 and 0.258; 0.640, listed, and 0.239)
+     - 5% of about 3.5 ns on the uncommon branches
+   * - slew at register clock pins
+     - at most 0.150 ns at the typical and fast corners, 0.21 ns at the slow one (0.114 and 0.181; 0.128 and 0.206)
+     - sign-off's limit, and the tree's aim of 0.20 ns with 5% for what routing adds
+   * - slew at every other clock tree pin, every corner and mode
+     - at most 1.5 ns (0.449; 0.666)
+     - the cells' limit
+   * - clock power on the workload, typical corner
+     - at most 38 mW (44.1; 38.8, listed)
+     - the plan's 6 mW from the clock
+   * - power on the workload and setup slack
+     - at most 300 mW with at least +0.30 ns (312.8 and +0.332; 306.1, listed, and +0.377)
+     - sign-off goals of ``cfr_r12``

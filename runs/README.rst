@@ -164,3 +164,37 @@ that decided something stands beside this table.
      - 101,929
      - 1.26
      - :doc:`013-release-1-1`
+   * - 014
+     - working tree after 7a0014b
+     - release 1.2 clock trials: taps and region trees four ways, and the tree builder below a held trunk (clock tree
+       stage)
+     - see record
+     -
+     -
+     - 48 (trial A2), 0 (trial Z)
+     -
+     - 98,700 to 99,700 logic cells after the tree
+     -
+     - :doc:`014-clock-distribution`
+   * - 015
+     - working tree after 7a0014b
+     - release 1.2 power trials, each to the final layout with sign-off's power, slack and electrical checks
+     - -0.090 to +0.503 (sign-off)
+     - 0.0
+     - +0.09 to +0.13 (sign-off)
+     - 0
+     - 0
+     - about 102,000
+     -
+     - :doc:`015-power-recovery`
+   * - 016
+     - c2c07f3
+     - release 1.2: whole sign-off of ``cfr_r12`` with --record, OPEN on the listed power goal (306.1 mW)
+     - +0.377 (sign-off)
+     - 0.0
+     - +0.097 (sign-off)
+     - 0
+     - 0
+     - 102,010
+     - 1.25
+     - :doc:`016-release-1-2`
