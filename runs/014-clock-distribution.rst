@@ -14,9 +14,24 @@ Release 1.1's tree, read by ``scripts/clock_figures.tcl`` on its final layout wi
 16 cells from the port to the deepest sink, 1,559 buffers and 31 gates, 5.354 ns insertion and 0.416 ns of skew at
 the registers at ss (2.966 and 0.252 ns at tt, 1.950 and 0.153 ns at ff). Buffers by level, from the port: 1, 1, 2,
 3, 4, 7, 12, 18, 24, 30, 48, 110, 416, 467, 346 and 70. The gates sit at levels 8 to 14, and their branches lie
--0.089 to +0.159 ns from the free registers of their floorplan region at ss. The worst derated offset between a
+-0.094 to +0.195 ns from the free registers of their floorplan region at ss. The worst derated offset between a
 gated and a free register after pessimism removal is 0.724 ns at ss on setup (scan data paths of stage 2, lane 1,
 generator 2), and 0.642 ns on the busy-mask path of stage 1, lane 1, generator 1 whose setup slack is +0.321 ns.
+By the floorplan regions of release 1.2 (the specification's Clock distribution of release 1.2), at ss:
+
+.. code-block:: text
+
+   region        registers    min    max   mean   skew  ungated  ungated mean
+   west_south         1920  5.008  5.219  5.092  0.211     1858         5.090
+   west_north         2109  4.989  5.118  5.035  0.129     2055         5.036
+   stage1_south       2796  4.961  5.218  5.080  0.258     1592         5.071
+   stage1_north       2326  4.989  5.190  5.070  0.201     1056         5.053
+   centre_south       2170  5.004  5.244  5.091  0.240     1567         5.093
+   centre_north       2167  4.995  5.237  5.129  0.242     1620         5.129
+   stage2_south       2566  4.987  5.301  5.105  0.315     1478         5.116
+   stage2_north       2665  4.983  5.354  5.074  0.372     1842         5.095
+   east_south         1745  5.042  5.191  5.100  0.150     1200         5.106
+   east_north         1407  4.939  5.353  5.111  0.414      624         5.053
 
 Trials
 ------
