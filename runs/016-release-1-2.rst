@@ -2,7 +2,7 @@
 ================
 
 Release 1.2 is the second layout of release 1.1's netlist (the specification's Release 1.2 section). We signed it
-off with ``signoff run signoff/cfr_r12.toml --record`` on the working build of commit c2c07f3: ``SIGNOFF OPEN
+off first with ``signoff run signoff/cfr_r12.toml --record`` on the working build of commit c2c07f3: ``SIGNOFF OPEN
 cfr_r12``, 30 checks passed, and the goals check open only on the listed power goal (306.1 mW against 300 mW). The
 figures below are that run's, and those of the project's own scripts on the same layout (``make r12-clock``,
 ``make r12-handoff-report``, ``scripts/power_split.py``, ``scripts/worst_paths.py``).
@@ -191,9 +191,9 @@ Release 1.0 and 1.1
 -------------------
 
 Release 1.0's and 1.1's stage scripts, settings and constraints are unchanged. The layout tool's hook file gained
-two procedures that only release 1.2 calls, so their stages ran again: their final DEFs, and release 1.1's GDS,
-are byte for byte those of a build of commit df64793 (sha256 ``4d9d675a`` for release 1.0's DEF, ``2fcf2cb2`` and
-``63ab837f`` for release 1.1's DEF and GDS).
+two procedures that only release 1.2 calls, so their stages ran again. In the clean run their final DEF and GDS are
+byte for byte those of a build of commit df64793 (sha256 ``4d9d675a`` and ``2d5944a1`` for release 1.0's DEF and
+GDS, ``2fcf2cb2`` and ``63ab837f`` for release 1.1's).
 
 CI
 --

@@ -188,8 +188,9 @@ that decided something stands beside this table.
      -
      - :doc:`015-power-recovery`
    * - 016
-     - c2c07f3
-     - release 1.2: whole sign-off of ``cfr_r12`` with --record, OPEN on the listed power goal (306.1 mW)
+     - c2c07f3, e83f04b
+     - release 1.2: whole sign-off of ``cfr_r12`` with --record, then a clean checkout's make signoff: PASS for
+       ``cfr`` and ``cfr_eco1``, OPEN for ``cfr_r12`` on the listed power goal (306.1 mW)
      - +0.377 (sign-off)
      - 0.0
      - +0.097 (sign-off)
