@@ -118,18 +118,20 @@ r12-signoff-ci: eco1-sources eco1-cases
 	$(SIGNOFF) run signoff/cfr_r12.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_r12.ci
 
 # PICTURES
-# The layout, and the clock distribution over it: the clock nets' wires on met3 and met4, with the trunk's buffers,
-# the tree builder's buffers (both clocks), the clock gates and their delay buffers highlighted. The copies in doc/
-# are these pictures.
-$(R12_DIR)/clock_cells.txt: $(R12_DIR)/final.def
-	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -E '^ +- (clk_trunk_|clk_delay_|clkbuf_|[^ ]*u_clock_gate\.u_gate )' \
-	    | awk '{print $$2}' > $@.tmp
-	test -s $@.tmp
-	mv $@.tmp $@
+# The layout, and the clock distribution over it. The clock picture draws the trunk, the tree above the leaves, the
+# clock gates' branches, the leaf nets and the reg_clk tree each in its own colour, with the buffers and gates marked
+# and a key below. The copies in doc/ are these pictures.
+# clock_picture_rules DIR: the clock classes and the clock picture of the final layout in DIR
+define clock_picture_rules
+$(1)/clock_classes.txt: $(1)/final.def scripts/clock_classes.py scripts/region_util.py
+	$(PYTHON) scripts/clock_classes.py --def $$< $(addprefix --lef ,$(LAYOUT_LEFS)) --out $$@
 
-$(R12_DIR)/clock.png: $(R12_DIR)/final.def $(R12_DIR)/clock_cells.txt scripts/layout_picture.py
-	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$< -rd lefs='$(LAYOUT_LEFS)' -rd highlight=$(R12_DIR)/clock_cells.txt \
-	    -rd clock_only=1 -rd png=$@ -r scripts/layout_picture.py
+$(1)/clock.png: $(1)/final.def $(1)/clock_classes.txt scripts/layout_picture.py
+	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$$< -rd lefs='$(LAYOUT_LEFS)' -rd classes=$(1)/clock_classes.txt \
+	    -rd png=$$@ -r scripts/layout_picture.py
+endef
+
+$(eval $(call clock_picture_rules,$(R12_DIR)))
 
 .PHONY: r12-clock-picture
 r12-clock-picture: $(R12_DIR)/clock.png
