@@ -104,6 +104,7 @@ ifndef VIEWS_ONLY
 include flow/eco1.mk
 cfr_eco1_EQUIV_NETLIST = $(ECO1_DIR)/final.v
 include flow/r12.mk
+include flow/r13.mk
 include scripts/clock.mk
 include scripts/trunk.mk
 endif
@@ -135,9 +136,11 @@ eco1-signoff-ci: eco1-sources eco1-cases
 	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp_eco1.ci
 
 # Release 1.0 is built and signed off first, then the ECO of release 1.1 on its database, then release 1.2's second
-# layout of release 1.1. Release 1.2's clock targets take the clock power from its sign-off run.
+# layout of release 1.1 and release 1.3's layout of it with spare cells. The clock targets take the clock power from
+# each layout's sign-off run.
 ECO1_SIGNOFF_INPUTS = eco1-final eco1-frozen eco1-check-floorplan eco1-checks eco1-handoff eco1-synth-ihp eco1-cases
 R12_SIGNOFF_INPUTS = r12-final r12-regions r12-check-floorplan r12-checks r12-handoff r12-compare-lef
+R13_SIGNOFF_INPUTS = r13-final r13-regions r13-check-floorplan r13-checks r13-handoff r13-compare-lef
 
 signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr.toml
@@ -147,19 +150,23 @@ signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only design,bench,size,gatesim
 	$(MAKE) --no-print-directory $(R12_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/cfr_r12.toml
-	$(MAKE) --no-print-directory r12-clock eco1-clock
+	$(MAKE) --no-print-directory $(R13_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/cfr_r13.toml
+	$(MAKE) --no-print-directory r12-clock eco1-clock r13-clock
 
 # CI
-# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. Release 1.0's
-# layout and release 1.2's run side by side, each on its own share of the cores.
+# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. Release 1.0's,
+# 1.2's and 1.3's layouts run side by side, each on its own share of the cores.
 CI_STEPS = check-tools signoff-ci synth synth-ihp eco1-synth ci-layouts $(CI_LAYOUT) early equiv checks handoff \
     eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan \
-    r12-signoff-ci r12-early r12-equiv r12-check-floorplan
-CI_LAYOUT_THREADS = 7
+    r12-signoff-ci r12-early r12-equiv r12-check-floorplan \
+    r13-signoff-ci r13-early r13-equiv r13-check-floorplan
+CI_LAYOUT_THREADS = 5
 
 .PHONY: ci-layouts
 ci-layouts:
-	$(MAKE) --no-print-directory -j2 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb
+	$(MAKE) --no-print-directory -j3 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
+	    $(R13_DIR)/final.odb
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -175,6 +182,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/cfr_eco1 \
-	    $(BUILD)/cfr_ihp_eco1 $(BUILD)/cfr_r12
+	    $(BUILD)/cfr_ihp_eco1 $(BUILD)/cfr_r12 $(BUILD)/cfr_r13
 
 FORCE:

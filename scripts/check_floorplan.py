@@ -243,7 +243,7 @@ def check_pins(check, design, masters, ring):
     check.item("pin sides", not tall, "core_clk and core_rst_n level with the west side table")
 
 
-def check_chains(check, design, masters, settings, chain_file):
+def check_chains(check, design, masters, settings, chain_file, spares):
     netlist = Netlist(design, masters)
     by_plain = {unescape(n): n for n in design["components"]}
     chains = []
@@ -261,7 +261,12 @@ def check_chains(check, design, masters, settings, chain_file):
     check.item("chains", [c["clock"] for c in chains] == wanted,
                f"{len(chains)} chains on {' '.join(c['clock'] for c in chains)}")
 
-    scan_flops = {n for n, (m, _) in design["components"].items() if "SCD" in masters[m]["pins"]}
+    # Spare flops stay out of the chains with their scan inputs tied; the spare check holds them.
+    spare_flops = {n for n, (m, _) in design["components"].items() if "SCD" in masters[m]["pins"] and n in spares}
+    if spares:
+        check.item("chains", len(spare_flops) > 0, f"{len(spare_flops)} spare flops of the spare plan, out of the chains")
+    scan_flops = {n for n, (m, _) in design["components"].items()
+                  if "SCD" in masters[m]["pins"] and n not in spare_flops}
     plain_flops = [unescape(n) for n, (m, _) in design["components"].items()
                    if re.search(r"__e?df[a-z]+_\d+$", m)]
     check.item("chains", not plain_flops, f"{len(plain_flops)} flops without scan"
@@ -305,7 +310,8 @@ def check_chains(check, design, masters, settings, chain_file):
         check.item("chains", not faults, f"chain {chain['index']} on {chain['clock']}, {len(flops)} flops"
                    + "".join(f"\n    {text}" for text in faults[:10]))
     # scan enable of every flop and clock gate, through its buffer tree
-    enables = [n for n, (m, _) in design["components"].items() if "SCE" in masters[m]["pins"]]
+    enables = [n for n, (m, _) in design["components"].items()
+               if "SCE" in masters[m]["pins"] and n not in spare_flops]
     stray = [unescape(n) for n in enables if netlist.source(n, "SCE") != ("PIN", "scan_en", 0)]
     check.item("chains", not stray, f"{len(enables)} scan enables on scan_en, {len(stray)} elsewhere"
                + "".join(f"\n    {n}" for n in stray[:10]))
@@ -336,6 +342,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the flow")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares", help="the spare stage's plan, whose flops stay out of the chains")
     args = parser.parse_args()
 
     check = Check()
@@ -355,7 +362,12 @@ def main():
         macros = [n for n, (m, _) in design["components"].items() if masters[m]["class"] == "BLOCK"]
         check_keepouts(check, design, masters, macros)
         check_pins(check, design, masters, ring)
-    check_chains(check, design, masters, settings, args.chains)
+    spares = set()
+    if args.spares:
+        with open(args.spares) as handle:
+            spares = {line.split()[1] for line in handle if line.startswith("cell ")}
+        check.item("inputs", bool(spares), f"{len(spares)} spare cells in {args.spares}")
+    check_chains(check, design, masters, settings, args.chains, spares)
     check_layers(check, design)
     print(f"{check.failed} failed")
     return 1 if check.failed else 0

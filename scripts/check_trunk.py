@@ -478,11 +478,12 @@ def main():
     parser.add_argument("--trunk", required=True, help="trunk plan written by the floorplan stage")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--ndr", default="clock_trunk", help="the trunk's rule where the plan names none")
-    parser.add_argument("--listed", help="the project's list of misses that stay, rows trunk:ITEM REASON")
+    parser.add_argument("--listed", help="the project's list of misses that stay, rows PREFIXITEM REASON")
+    parser.add_argument("--listed-prefix", default="trunk:", help="the prefix of this layout's rows")
     args = parser.parse_args()
 
     try:
-        listed = read_listed(args.listed, "trunk:") if args.listed else {}
+        listed = read_listed(args.listed, args.listed_prefix) if args.listed else {}
     except (OSError, InputError) as error:
         print(f"FAIL input: {error}")
         return 1

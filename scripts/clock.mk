@@ -57,10 +57,23 @@ R12_CLOCK_TARGETS = --max-levels 12 --max-insertion 3.8 --max-skew 0.35 --max-br
     --max-clock-offset 0.35 --slow-slew-aim $(CLOCK_SLEW_AIM) --slew-limit $(CLOCK_SLEW_LIMIT) \
     --tree-slew-limit $(CLOCK_TREE_SLEW_LIMIT) --power-report $(R12_POWER_REPORT) --max-clock-power 38.0 --listed $(OWN_PENDING)
 
-.PHONY: eco1-clock r12-clock
+# Release 1.3 is held to the same targets, and every pin of its tree, trunk and gates included, to 0.30 ns at the
+# slow corner. Its misses are listed under their own prefix.
+R13_POWER_REPORT ?= $(BUILD)/signoff/cfr_r13/report.json
+R13_TREE_SLEW_LIMIT = 0.30
+R13_CLOCK_TARGETS = --max-levels 12 --max-insertion 3.8 --max-skew 0.35 --max-branch-offset 0.10 \
+    --max-clock-offset 0.35 --slow-slew-aim $(CLOCK_SLEW_AIM) --slew-limit $(CLOCK_SLEW_LIMIT) \
+    --tree-slew-limit $(R13_TREE_SLEW_LIMIT) --power-report $(R13_POWER_REPORT) --max-clock-power 38.0 \
+    --listed $(OWN_PENDING) --listed-prefix r13-clock:
+
+.PHONY: eco1-clock r12-clock r13-clock
 eco1-clock:
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(ECO1_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_eco1/clock
 
 r12-clock:
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(R12_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r12/clock \
 	    CLOCK_TARGETS='$(R12_CLOCK_TARGETS)'
+
+r13-clock:
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(R13_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r13/clock \
+	    CLOCK_REGIONS=$(R13_DIR)/clock_regions.txt CLOCK_TARGETS='$(R13_CLOCK_TARGETS)'

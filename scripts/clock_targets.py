@@ -292,7 +292,8 @@ def main():
     parser.add_argument("--power-report", help="sign-off report.json that gives clock_power_mw")
     parser.add_argument("--max-clock-power", type=float, help="mW on the workload, typical corner")
     parser.add_argument("--report", action="store_true", help="print the figures as tables")
-    parser.add_argument("--listed", help="the project's list of misses that stay, rows clock:GROUP REASON")
+    parser.add_argument("--listed", help="the project's list of misses that stay, rows PREFIXGROUP REASON")
+    parser.add_argument("--listed-prefix", default="clock:", help="the prefix of this layout's rows")
     args = parser.parse_args()
     if len({args.slow_slew_aim is None, args.slew_limit is None, args.tree_slew_limit is None}) > 1:
         parser.error("--slow-slew-aim, --slew-limit and --tree-slew-limit go together")
@@ -300,7 +301,7 @@ def main():
         parser.error("--power-report and --max-clock-power go together")
 
     try:
-        listed = read_listed(args.listed) if args.listed else {}
+        listed = read_listed(args.listed, args.listed_prefix) if args.listed else {}
     except (OSError, ValueError) as error:
         print(f"FAIL inputs: {error}")
         return 1

@@ -1,0 +1,144 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/cfr_r13/settings.tcl
+source $flow_dir/cfr_r13/spare_reach.tcl
+set stage_input $::env(BUILD_DIR)/place.odb
+source $flow_dir/lib/setup.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/cfr_r12/clock.tcl
+source $flow_dir/cfr_r13/spares.tcl
+
+# CRITICAL LOGIC
+# The logic that the lattice's groups do not reach gets groups of its own, with the stronger gates, in free sites
+# beside it once it is placed and repaired: its registers and the combinational cells of their one-cycle fan-in.
+set kind_of [dict create]
+foreach {kind pattern} $spare_critical_registers {
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} {
+            if {![dict exists $kind_of [$inst getName]]} {
+                dict set kind_of [$inst getName] $kind
+            }
+            lappend front $inst
+        }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $spare_cone_skipped_pins} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} {
+                        continue
+                    }
+                    set source [$driver getInst]
+                    if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]
+                            || [dict exists $seen [$source getName]]} {
+                        continue
+                    }
+                    dict set seen [$source getName] 1
+                    if {![dict exists $kind_of [$source getName]]} {
+                        dict set kind_of [$source getName] $kind
+                    }
+                    lappend next $source
+                }
+            }
+        }
+        set front $next
+    }
+}
+
+# POINTS
+# Chosen from the west on the logic's own cells, so that every cell lies within the reach of one along x plus y,
+# less what the clock tree's legalization and the later repairs move cells.
+set points {}
+foreach {kind pattern} $spare_critical_registers {
+    if {$spare_served_by($kind) ne "critical"} {
+        continue
+    }
+    set reach [expr {round(($spare_reach($kind) - $spare_drift) * $dbu)}]
+    set left {}
+    dict for {name cell_kind} $kind_of {
+        if {$cell_kind eq $kind} {
+            set box [[$block findInst $name] getBBox]
+            lappend left [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    set left [lsort -integer -index 0 $left]
+    set count 0
+    while {[llength $left] > 0} {
+        lassign [lindex $left 0] first_x first_y
+        set target_x [expr {$first_x + $reach / 2}]
+        set best ""
+        foreach cell $left {
+            set distance [expr {abs([lindex $cell 0] - $target_x) + abs([lindex $cell 1] - $first_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance {*}$cell]
+            }
+        }
+        lassign $best -> x y
+        if {abs($x - $first_x) + abs($y - $first_y) > $reach} {
+            set x $first_x
+            set y $first_y
+        }
+        lappend points [list $x $y]
+        incr count
+        set left [lsearch -all -inline -not -exact [lmap cell $left {
+            expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) > $reach ? $cell : "covered"}
+        }] covered]
+    }
+    puts "critical: $kind logic of [llength [lsearch -all [dict values $kind_of] $kind]] cells, $count groups\
+        within [expr {$reach / double($dbu)}] um of every cell"
+}
+
+# GROUPS
+# The plan of the spare stage, with these groups added. Each goes to the area that holds its point or, beside a macro
+# that stands back from its row's edge, the nearest one.
+set areas {}
+set plan_lines {}
+set file [open $::env(BUILD_DIR)/spare_plan.txt]
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "area"} {
+        lappend areas [list [lindex $line 1] {*}[lmap value [lrange $line 3 6] {expr {round($value * $dbu)}}]]
+    }
+    if {$line ne ""} {
+        lappend plan_lines $line
+    }
+}
+close $file
+set group_index [llength [lsearch -all -regexp $plan_lines {^group }]]
+spare_sites_in_use $block {FIRM LOCKED FIXED COVER PLACED}
+set plan [open $::env(BUILD_DIR)/spares.txt w]
+puts $plan [join $plan_lines \n]
+set spare_area 0.0
+foreach point $points {
+    lassign $point x y
+    set area ""
+    set nearest ""
+    foreach entry $areas {
+        lassign $entry name x0 y0 x1 y1
+        set distance [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set area $name
+        }
+    }
+    set group [format "spare_g%03d" [incr group_index]]
+    set spare_area [expr {$spare_area + [place_spare_group $block $group $area critical $x $y $plan]}]
+}
+close $plan
+set flops [clock_spare_flops $block]
+hold_spares $block 0
+puts "critical: [llength $points] groups with the critical mix, $flops flops, [format %.0f $spare_area] um2"
+
+# RESULT
+lassign [row_utilization $block] cells rows utilization
+puts [format "critical: utilization %.2f%% with every spare cell" [expr {100.0 * $utilization}]]
+write_db $::env(BUILD_DIR)/critical.odb
+puts "critical: [expr {[clock seconds] - $stage_start}] s"
