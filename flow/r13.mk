@@ -93,9 +93,10 @@ r13-regions: $(R13_DIR)/gplace.odb scripts/region_util.py
 
 # The spare check reads the plan that the spare stage wrote and the reach that the specification derives.
 r13-check-spares: $(R13_DIR)/final.def $(R13_DIR)/spares.txt flow/cfr_r13/spare_reach.tcl \
-        flow/cfr_r13/settings.tcl scripts/check_spares.py
+        flow/cfr_r13/settings.tcl scripts/check_spares.py $(OWN_PENDING)
 	$(PYTHON) scripts/check_spares.py --def $(R13_DIR)/final.def --plan $(R13_DIR)/spares.txt \
-	    --reach flow/cfr_r13/spare_reach.tcl --settings flow/cfr_r13/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS))
+	    --reach flow/cfr_r13/spare_reach.tcl --settings flow/cfr_r13/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --listed $(OWN_PENDING)
 
 r13-check-floorplan: $(R13_DIR)/final.def $(R13_DIR)/scan_chains.txt $(R13_DIR)/spares.txt scripts/check_floorplan.py \
         r13-check-trunk r13-check-spares

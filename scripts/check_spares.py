@@ -22,13 +22,34 @@ class InputError(Exception):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.failed = 0
+        self.listed = listed or {}
+        self.missed = set()
 
-    def item(self, group, ok, text):
+    def item(self, group, ok, text, key=None):
+        if not ok and key in self.listed:
+            print(f"FAIL {group}: {text} (listed: {self.listed[key]})")
+            self.missed.add(key)
+            return
         print(f"{'PASS' if ok else 'FAIL'} {group}: {text}")
         if not ok:
             self.failed += 1
+
+
+def read_listed(path, prefix):
+    """Misses that stay on purpose: rows of the project's list that start with the prefix, with their reasons."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#") or not text.startswith(prefix):
+                continue
+            fields = text.split(None, 1)
+            if len(fields) < 2:
+                raise InputError(f"{path}:{number}: a listed miss needs a reason")
+            listed[fields[0][len(prefix):]] = fields[1]
+    return listed
 
 
 # INPUTS
@@ -355,7 +376,7 @@ def check_reach(check, design, masters, plan, reach, served_by, kind_of):
         check.item("reach", entry["over"] == 0,
                    f"{key}: {entry['cells']} cells, nearest {served_by.get(key, 'any')} group at most "
                    f"{entry['worst']:.1f} um along x plus y ({entry['worst_cell']}), reach {reach[key]:.0f} um, "
-                   f"{entry['over']} beyond it")
+                   f"{entry['over']} beyond it", key=f"reach:{key}")
 
 
 def main():
@@ -365,9 +386,15 @@ def main():
     parser.add_argument("--reach", required=True, help="the reach by area, as the specification derives it (Tcl)")
     parser.add_argument("--settings", required=True, help="release 1.3's settings (Tcl)")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--listed", help="the project's list of misses that stay, rows spare:ITEM REASON")
     args = parser.parse_args()
 
-    check = Check()
+    try:
+        check = Check(read_listed(args.listed, "spare:") if args.listed else {})
+    except (InputError, OSError) as error:
+        print(f"FAIL inputs: {type(error).__name__}: {error}")
+        print("spare check: 1 failed")
+        return 1
     try:
         settings = tcl_values(args.settings)
         reach_values = tcl_values(args.reach)
@@ -399,10 +426,13 @@ def main():
         check_reach(check, design, masters, plan, reach, served_by, critical_cones(netlist, registers, skipped))
     except (InputError, OSError, KeyError) as error:
         check.item("inputs", False, f"{type(error).__name__}: {error}")
+    for key in sorted(set(check.listed) - check.missed):
+        print(f"NOTE {key}: listed as a miss, but it passed")
+    listed = f", listed: {', '.join(sorted(check.missed))}" if check.missed else ""
     if check.failed:
-        print(f"spare check: {check.failed} failed")
+        print(f"spare check: {check.failed} failed{listed}")
         return 1
-    print("spare check: passed")
+    print(f"spare check: passed{listed}")
     return 0
 
 

@@ -149,7 +149,7 @@ def check_slew(check, runs, slow_aim, limit, tree_limit):
             worst = number(slew["worst"])
             check.item("slew", register <= bound, f"{label(run)} {clock}: register clock pins at most "
                        f"{register:.3f} ns ({slew['worst_register_pin']}), limit {bound:.3f} ns")
-            check.item("slew", worst <= tree_limit, f"{label(run)} {clock}: {slew['pins']} tree pins at most "
+            check.item("tree_slew", worst <= tree_limit, f"{label(run)} {clock}: {slew['pins']} tree pins at most "
                        f"{worst:.3f} ns ({slew['worst_pin']}), limit {tree_limit:.3f} ns")
 
 

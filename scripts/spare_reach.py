@@ -159,25 +159,6 @@ def reach(points, budget):
     return best
 
 
-# COVER
-def cover(members, distance):
-    """Points on the members' own sites that put every member within the distance of one, along x plus y."""
-    def apart(a, b):
-        return abs(a["x"] - b["x"]) + abs(a["y"] - b["y"])
-
-    left = sorted(members, key=lambda cell: (cell["x"], cell["y"]))
-    points = []
-    while left:
-        first = left[0]
-        target = {"x": first["x"] + distance / 2, "y": first["y"]}
-        point = min(left, key=lambda cell: apart(cell, target))
-        if apart(point, first) > distance:
-            point = first
-        points.append((point["x"], point["y"]))
-        left = [cell for cell in left if apart(cell, point) > distance]
-    return points
-
-
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -264,16 +245,13 @@ def main():
                   f"{result['statistic']:7.3f} {result['median']:7.3f} {result['budget']:7.3f} "
                   f"{result['spare']:>8} {result['reach']:6.0f}")
 
-        # CRITICAL GROUPS
+        # CRITICAL LOGIC
         # Each named logic gets its reach by the same rule. Where the standard spare reaches as far as the lattice
-        # leaves any cell from a group, the lattice serves it. Elsewhere extra groups with the stronger spare stand
-        # on its own cells' sites, chosen from the west so that every cell of it lies within that spare's reach of
-        # one, along x plus y. A logic that no spare reaches is counted, not served.
+        # leaves any cell from a group, the lattice serves it. Elsewhere groups with the stronger spare stand beside
+        # it, placed by the flow once the logic is placed.
         critical = [cell for cell in cells if cell["group"] != "-"]
         group_reach = {}
         served_by = {}
-        points = []
-        unserved = 0
         for group in CRITICAL:
             members = [cell for cell in critical if cell["group"] == group]
             slacks = [cell["slack"] for cell in members if cell["slack"] is not None]
@@ -282,21 +260,19 @@ def main():
             statistic = percentile(slacks, fraction)
             standard = reach(delays[args.spare], statistic - margin)
             stronger = reach(delays[args.critical_spare], statistic - margin)
-            chosen = []
             if standard >= args.lattice_distance:
                 group_reach[group] = standard
                 served_by[group] = "any"
             else:
                 group_reach[group] = stronger
                 served_by[group] = "critical"
-                chosen = cover(members, stronger) if stronger > 0 else []
-                unserved += 0 if chosen else len(members)
-            points.extend(chosen)
             print(f"critical {group}: {len(slacks)} timed cells, worst {min(slacks):.3f} ns, "
                   f"p{args.percentile:g} {statistic:.3f} ns, median {percentile(slacks, 0.5):.3f} ns, "
                   f"reach {standard:.0f} um ({args.spare}), {stronger:.0f} um ({args.critical_spare}), "
-                  f"served by {served_by[group]} groups, {len(chosen)} extra groups")
-        print(f"critical: {len(points)} extra groups, {unserved} cells without a reach")
+                  f"served by {served_by[group]} groups")
+        unserved = [group for group in CRITICAL if group_reach[group] <= 0]
+        if unserved:
+            print(f"critical: no spare reaches the {', '.join(unserved)} logic")
 
         # TABLE
         def pairs(spare):
@@ -314,7 +290,6 @@ def main():
         lines.append(f"set spare_cone_skipped_pins {{{skipped[0]}}}")
         lines.append(f"set spare_fix_delay {{{pairs(args.spare)}}}")
         lines.append(f"set spare_fix_delay_critical {{{pairs(args.critical_spare)}}}")
-        lines.append("set spare_critical_groups {" + " ".join(f"{{{x:.1f} {y:.1f}}}" for x, y in points) + "}")
         os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
         with open(args.out + ".tmp", "w") as file:
             file.write("\n".join(lines) + "\n")

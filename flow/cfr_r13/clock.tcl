@@ -83,3 +83,57 @@ proc remove_unloaded_clock_cells {block} {
         }
     }
 }
+
+# SLOW LEAVES
+# A leaf net whose registers lie far apart carries a long wire from one buffer, and routing made one such wire 23%
+# slower than the tree builder's estimate: 0.20 ns at the slow corner at the far register, where sign-off read
+# 0.154 ns at the typical corner against its 0.150 ns. On the routed layout, the loads of a leaf net slower than the
+# aim split in two along the net's longer side: the half away from the buffer goes to a copy of it, fed from the
+# same net and placed at their centre, so no level is added. The leaf's wires go, to be routed again.
+proc split_slow_leaves {block aim} {
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_leaf_} [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set loads [net_loads $output]
+        set slowest 0.0
+        foreach load $loads {
+            set slew [get_property [get_pins [iterm_name $load]] slew_max]
+            if {$slew ne "" && $slew > $slowest} {
+                set slowest $slew
+            }
+        }
+        if {$slowest <= $aim || [llength $loads] < 2} {
+            continue
+        }
+        set xs [lmap load $loads {lindex [iterm_center $load] 0}]
+        set ys [lmap load $loads {lindex [iterm_center $load] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set values [expr {$axis == 0 ? $xs : $ys}]
+        set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+        set box [$inst getBBox]
+        set own [expr {$axis == 0 ? [$box xCenter] : [$box yCenter]}]
+        set near {}
+        set far {}
+        foreach load $loads value $values {
+            if {($value < $middle) == ($own < $middle)} {
+                lappend near $load
+            } else {
+                lappend far $load
+            }
+        }
+        if {[llength $near] == 0 || [llength $far] == 0} {
+            continue
+        }
+        if {[$output getWire] ne "NULL"} {
+            odb::dbWire_destroy [$output getWire]
+        }
+        set copy [clock_buffer_for $block [[$inst findITerm A] getNet] $far [[$inst getMaster] getName] \
+            clkbuf_split_[incr split]]
+        move_clock_cell $copy {*}[center_of [lmap load $far {iterm_center $load}]]
+    }
+    return $split
+}

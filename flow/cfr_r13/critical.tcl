@@ -63,6 +63,9 @@ foreach {kind pattern} $spare_critical_registers {
         continue
     }
     set reach [expr {round(($spare_reach($kind) - $spare_drift) * $dbu)}]
+    if {$reach <= 0} {
+        error "critical: the $kind logic's reach of $spare_reach($kind) um leaves nothing after $spare_drift um of drift"
+    }
     set left {}
     dict for {name cell_kind} $kind_of {
         if {$cell_kind eq $kind} {

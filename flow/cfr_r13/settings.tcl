@@ -13,6 +13,7 @@ set trunk_leg 600.0                      ;# um of trunk at most between two buff
 # took the tree from 12 to 19 levels (run 018), so the tree builder keeps release 1.2's aim alone.
 set clock_pin_slew_aim 0.25              ;# ns
 set clock_gate_strongest sky130_fd_sc_hd__sdlclkp_4
+set clock_leaf_slew_aim 0.19            ;# ns at a leaf net's slowest register, slow corner, routed, above which it splits
 
 # SPARE CELLS
 # A group's cells by kind and count. The tie cells come on top, three a group.
