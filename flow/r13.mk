@@ -24,9 +24,9 @@ endef
 $(eval $(call r13_stage,floorplan,$(R13_NETLIST)))
 $(eval $(call r13_stage,spare,$(R13_DIR)/floorplan.odb flow/cfr_r13/spare_reach.tcl))
 $(eval $(call r13_stage,gplace,$(R13_DIR)/spare.odb))
-$(eval $(call r13_stage,place,$(R13_DIR)/gplace.odb))
-$(eval $(call r13_stage,critical,$(R13_DIR)/place.odb flow/cfr_r13/spare_reach.tcl))
-$(eval $(call r13_stage,cts,$(R13_DIR)/critical.odb))
+$(eval $(call r13_stage,critical,$(R13_DIR)/gplace.odb flow/cfr_r13/spare_reach.tcl))
+$(eval $(call r13_stage,place,$(R13_DIR)/critical.odb))
+$(eval $(call r13_stage,cts,$(R13_DIR)/place.odb))
 $(eval $(call r13_stage,route,$(R13_DIR)/cts.odb))
 $(eval $(call r13_stage,recover,$(R13_DIR)/route.odb))
 $(eval $(call r13_stage,eco,$(R13_DIR)/recover.odb))
@@ -172,14 +172,9 @@ $(eval $(call clock_picture_rules,$(R13_DIR)))
 .PHONY: r13-clock-picture
 r13-clock-picture: $(R13_DIR)/clock.png
 
-$(R13_DIR)/spare_cells.txt: $(R13_DIR)/spares.txt
-	awk '$$1 == "cell" {print $$2}' $< > $@.tmp
-	test -s $@.tmp
-	mv $@.tmp $@
-
-$(R13_DIR)/spares.png: $(R13_DIR)/final.def $(R13_DIR)/spare_cells.txt scripts/layout_picture.py
-	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$< -rd lefs='$(LAYOUT_LEFS)' -rd highlight=$(R13_DIR)/spare_cells.txt \
-	    -rd clock_only=1 -rd png=$@ -r scripts/layout_picture.py
+$(R13_DIR)/spares.png: $(R13_DIR)/final.def $(R13_DIR)/spares.txt scripts/layout_picture.py
+	OPENROAD=$(OPENROAD) $(KLAYOUT) -zz -rd layout=$< -rd lefs='$(LAYOUT_LEFS)' -rd spares=$(R13_DIR)/spares.txt \
+	    -rd png=$@ -r scripts/layout_picture.py
 
 .PHONY: r13-spare-picture
 r13-spare-picture: $(R13_DIR)/spares.png

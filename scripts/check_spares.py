@@ -201,7 +201,7 @@ def check_counts(check, plan, settings, tie_cell):
                f"{len(wrong)} groups off the mix {wrong[:5]}")
 
 
-def check_placement(check, design, plan, status):
+def check_placement(check, design, plan, status, settings):
     units = design["units"]
     missing = []
     moved = []
@@ -226,6 +226,20 @@ def check_placement(check, design, plan, status):
     check.item("placement", not resized, f"{len(resized)} spare cells of another kind or drive {resized[:5]}")
     check.item("placement", not moved, f"{len(moved)} spare cells off their planned site or orientation {moved[:5]}")
     check.item("placement", not loose, f"{len(loose)} spare cells not fixed {loose[:5]}")
+
+    # A group's cells stand together at its point, as the reach counts from there.
+    spread = 2 * float(settings["spare_extent"])
+    scattered = []
+    worst = (0.0, "")
+    for name, cell in plan["cells"].items():
+        px, py = plan["groups"][cell["group"]]["point"]
+        distance = abs(cell["location"][0] - px) + abs(cell["location"][1] - py)
+        if distance > worst[0]:
+            worst = (distance, name)
+        if distance > spread:
+            scattered.append(f"{name} {distance:.0f} um")
+    check.item("placement", not scattered, f"{len(scattered)} spare cells more than {spread:.0f} um from their group's "
+               f"point along x plus y, the farthest {worst[0]:.1f} um ({worst[1]}) {scattered[:5]}")
 
 
 def check_connections(check, netlist, plan, settings, tie_cell):
@@ -420,7 +434,7 @@ def main():
             raise InputError(f"{args.layout}: masters without a LEF view {unknown[:5]}")
         netlist = Netlist(design, masters)
         check_counts(check, plan, settings, tie_cell)
-        check_placement(check, design, plan, status)
+        check_placement(check, design, plan, status, settings)
         check_connections(check, netlist, plan, settings, tie_cell)
         check_tie_sites(check, design, masters, plan, tie_cell)
         check_reach(check, design, masters, plan, reach, served_by, critical_cones(netlist, registers, skipped))

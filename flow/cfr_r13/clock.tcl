@@ -89,7 +89,8 @@ proc remove_unloaded_clock_cells {block} {
 # slower than the tree builder's estimate: 0.20 ns at the slow corner at the far register, where sign-off read
 # 0.154 ns at the typical corner against its 0.150 ns. On the routed layout, the loads of a leaf net slower than the
 # aim split in two along the net's longer side: the half away from the buffer goes to a copy of it, fed from the
-# same net and placed at their centre, so no level is added. The leaf's wires go, to be routed again.
+# same net and placed at their centre, so no level is added. Spare flops stay on their buffer. The leaf's wires
+# go, to be routed again.
 proc split_slow_leaves {block aim} {
     set split 0
     foreach inst [$block getInsts] {
@@ -119,7 +120,7 @@ proc split_slow_leaves {block aim} {
         set near {}
         set far {}
         foreach load $loads value $values {
-            if {($value < $middle) == ($own < $middle)} {
+            if {($value < $middle) == ($own < $middle) || [[$load getInst] isDoNotTouch]} {
                 lappend near $load
             } else {
                 lappend far $load

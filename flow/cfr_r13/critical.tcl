@@ -1,15 +1,17 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/cfr_r13/settings.tcl
 source $flow_dir/cfr_r13/spare_reach.tcl
-set stage_input $::env(BUILD_DIR)/place.odb
+set stage_input $::env(BUILD_DIR)/gplace.odb
 source $flow_dir/lib/setup.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/cfr_r12/clock.tcl
 source $flow_dir/cfr_r13/spares.tcl
 
 # CRITICAL LOGIC
-# The logic that the lattice's groups do not reach gets groups of its own, with the stronger gates, in free sites
-# beside it once it is placed and repaired: its registers and the combinational cells of their one-cycle fan-in.
+# The logic that the lattice's groups do not reach gets groups of its own, with the stronger gates, where the first
+# placement puts it: its registers and the combinational cells of their one-cycle fan-in. Timing-driven placement
+# then places the logic round the groups. After placement and repair the free sites beside the logic were too few
+# to hold a group together (run 017).
 set kind_of [dict create]
 foreach {kind pattern} $spare_critical_registers {
     set front {}
@@ -54,10 +56,32 @@ foreach {kind pattern} $spare_critical_registers {
     }
 }
 
-# POINTS
-# Chosen from the west on the logic's own cells, so that every cell lies within the reach of one along x plus y,
-# less what the clock tree's legalization and the later repairs move cells.
-set points {}
+# PLAN
+# The spare stage's plan, to which these groups are added.
+set areas {}
+set plan_lines {}
+set file [open $::env(BUILD_DIR)/spare_plan.txt]
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "area"} {
+        lappend areas [list [lindex $line 1] {*}[lmap value [lrange $line 3 6] {expr {round($value * $dbu)}}]]
+    }
+    if {$line ne ""} {
+        lappend plan_lines $line
+    }
+}
+close $file
+set group_index [llength [lsearch -all -regexp $plan_lines {^group }]]
+set plan [open $::env(BUILD_DIR)/spares.txt w]
+puts $plan [join $plan_lines \n]
+
+# GROUPS
+# From the west, a group goes to a point on the logic's own cells about half the reach east of the first cell that
+# none covers yet, and covers every cell within the reach of where it stands, less what placement and repair move
+# cells later. Each goes to the area that holds it or, beside a macro that stands back from its row's edge, the
+# nearest one.
+spare_sites_in_use $block {FIRM LOCKED FIXED COVER}
+set spare_area 0.0
+set groups 0
 foreach {kind pattern} $spare_critical_registers {
     if {$spare_served_by($kind) ne "critical"} {
         continue
@@ -75,6 +99,7 @@ foreach {kind pattern} $spare_critical_registers {
     }
     set left [lsort -integer -index 0 $left]
     set count 0
+    set missed 0
     while {[llength $left] > 0} {
         lassign [lindex $left 0] first_x first_y
         set target_x [expr {$first_x + $reach / 2}]
@@ -90,55 +115,35 @@ foreach {kind pattern} $spare_critical_registers {
             set x $first_x
             set y $first_y
         }
-        lappend points [list $x $y]
+        set area ""
+        set nearest ""
+        foreach entry $areas {
+            lassign $entry name x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set area $name
+            }
+        }
+        set group [format "spare_g%03d" [incr group_index]]
+        lassign [place_spare_group $block $group $area critical $x $y $plan] placed x y
+        set spare_area [expr {$spare_area + $placed}]
         incr count
-        set left [lsearch -all -inline -not -exact [lmap cell $left {
+        if {abs($first_x - $x) + abs($first_y - $y) > $reach} {
+            incr missed
+        }
+        set left [lsearch -all -inline -not -exact [lmap cell [lrange $left 1 end] {
             expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) > $reach ? $cell : "covered"}
         }] covered]
     }
+    incr groups $count
     puts "critical: $kind logic of [llength [lsearch -all [dict values $kind_of] $kind]] cells, $count groups\
-        within [expr {$reach / double($dbu)}] um of every cell"
-}
-
-# GROUPS
-# The plan of the spare stage, with these groups added. Each goes to the area that holds its point or, beside a macro
-# that stands back from its row's edge, the nearest one.
-set areas {}
-set plan_lines {}
-set file [open $::env(BUILD_DIR)/spare_plan.txt]
-foreach line [split [read $file] \n] {
-    if {[lindex $line 0] eq "area"} {
-        lappend areas [list [lindex $line 1] {*}[lmap value [lrange $line 3 6] {expr {round($value * $dbu)}}]]
-    }
-    if {$line ne ""} {
-        lappend plan_lines $line
-    }
-}
-close $file
-set group_index [llength [lsearch -all -regexp $plan_lines {^group }]]
-spare_sites_in_use $block {FIRM LOCKED FIXED COVER PLACED}
-set plan [open $::env(BUILD_DIR)/spares.txt w]
-puts $plan [join $plan_lines \n]
-set spare_area 0.0
-foreach point $points {
-    lassign $point x y
-    set area ""
-    set nearest ""
-    foreach entry $areas {
-        lassign $entry name x0 y0 x1 y1
-        set distance [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set area $name
-        }
-    }
-    set group [format "spare_g%03d" [incr group_index]]
-    set spare_area [expr {$spare_area + [place_spare_group $block $group $area critical $x $y $plan]}]
+        within [expr {$reach / double($dbu)}] um of every cell but $missed that the rows near it left further"
 }
 close $plan
 set flops [clock_spare_flops $block]
 hold_spares $block 0
-puts "critical: [llength $points] groups with the critical mix, $flops flops, [format %.0f $spare_area] um2"
+puts "critical: $groups groups with the critical mix, $flops flops, [format %.0f $spare_area] um2"
 
 # RESULT
 lassign [row_utilization $block] cells rows utilization

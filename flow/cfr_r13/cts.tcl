@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 run_r12_stage cts {
     {source $flow_dir/cfr_r12/settings.tcl} {source $flow_dir/cfr_r13/settings.tcl}
-    {$::env(BUILD_DIR)/place.odb} {$::env(BUILD_DIR)/critical.odb}
     {set cells [report_growth $block cts "the clock trees" $cells]} {estimate_parasitics -placement
 puts "cts: [sharpen_clock_gates $block $clock_pin_slew_aim $clock_gate_strongest] clock gates take a stronger drive"
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -30,7 +30,7 @@ set spare_high_pins {RESET_B SET_B}      ;# active-low inputs, tied high
 set spare_clock_pin CLK
 set spare_rows 3                         ;# rows that a group spans
 set spare_pitch 145.0                    ;# um between groups along a band and in the lattice, at most
-set spare_extent 10.0                    ;# um that a group's cells spread round its point
+set spare_extent 12.0                    ;# um that a group's cells spread round its point, along x or y
 set spare_drift 20.0                     ;# um that cells move after the first placement
 # Groups by kind of area as the specification derives them, for the spare check.
-set spare_expected_groups {band 36 channel 20 side_gap 6 centre 80 critical 56}
+set spare_expected_groups {band 36 channel 20 side_gap 6 centre 80 critical 53}

@@ -175,7 +175,7 @@ set spare_area 0.0
 foreach point $points {
     lassign $point area kind x y
     set group [format "spare_g%03d" [incr group_index]]
-    set spare_area [expr {$spare_area + [place_spare_group $block $group $area $kind $x $y $plan]}]
+    set spare_area [expr {$spare_area + [lindex [place_spare_group $block $group $area $kind $x $y $plan] 0]}]
 }
 close $plan
 set flops [clock_spare_flops $block]

@@ -228,7 +228,7 @@ proc fit_run {row cells x total} {
 # GROUPS
 # A group's cells share out over a few rows next to its point, widest first into the emptiest row, and each row's
 # run is centred on the point and stepped past sites in use. A tie cell keeps a site free on both sides. Returns
-# the cells' area in um2.
+# the cells' area in um2 and the centre of the group as placed.
 proc place_spare_group {block group area kind x y plan} {
     global spare_mix spare_critical_swap spare_ties spare_rows tie_cell rows_at used site_width row_height
     set dbu [$block getDbUnitsPerMicron]
@@ -287,26 +287,42 @@ proc place_spare_group {block group area kind x y plan} {
         dict incr widths $row $width
     }
 
-    # A run that finds no room in its row goes to the next row out that the group does not use yet.
-    set spare_rows_left [lmap entry [lrange $candidates $spare_rows end] {lindex $entry 1}]
-    foreach run_row $group_rows {
-        set placed ""
-        foreach row [concat [list $run_row] $spare_rows_left] {
-            set row_box [$row getBBox]
-            set row_y [$row_box yMin]
-            set total [dict get $widths $run_row]
-            set placed [fit_run $row [dict get $runs $run_row] $x $total]
-            if {$placed ne ""} {
-                if {$row ne $run_row} {
-                    set spare_rows_left [lsearch -all -inline -not -exact $spare_rows_left $row]
-                }
+    # Each run goes to its row near the point. Where one finds no room, the whole group tries again a row or some
+    # sites further off, nearest first, so that it stays together.
+    set tries {}
+    for {set rise 0} {$rise <= 4} {incr rise} {
+        foreach shift {0 10 -10 20 -20 40 -40 60 -60 80 -80} {
+            lappend tries [list [expr {abs($shift) + $rise * 10}] $rise $shift]
+        }
+    }
+    set layout ""
+    foreach try [lsort -integer -index 0 $tries] {
+        lassign $try -> rise shift
+        set at [expr {$x + round($shift * $dbu)}]
+        set rows [lmap entry [lrange $candidates $rise [expr {$rise + $spare_rows - 1}]] {lindex $entry 1}]
+        if {[llength $rows] < $spare_rows} {
+            continue
+        }
+        set layout {}
+        foreach run_row $group_rows row $rows {
+            set spots [fit_run $row [dict get $runs $run_row] $at [dict get $widths $run_row]]
+            if {$spots eq ""} {
+                set layout ""
                 break
             }
+            lappend layout $row $spots
         }
-        if {$placed eq ""} {
-            error "spare: no room for $group within [llength $candidates] rows of its point"
+        if {$layout ne ""} {
+            break
         }
-        foreach spot $placed {
+    }
+    if {$layout eq ""} {
+        error "spare: no room for $group within four rows and 80 um of its point"
+    }
+    set centres {}
+    foreach {row spots} $layout {
+        set row_y [[$row getBBox] yMin]
+        foreach spot $spots {
             lassign $spot name master_name left width
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
             if {$master_name eq $tie_cell} {
@@ -319,9 +335,14 @@ proc place_spare_group {block group area kind x y plan} {
             set area_placed [expr {$area_placed + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
             puts $plan [format "cell %s %s %s %.2f %.2f %s" $name $master_name $group [expr {$left / double($dbu)}] \
                 [expr {$row_y / double($dbu)}] [$row getOrient]]
+            set box [$inst getBBox]
+            lappend centres [list [$box xCenter] [$box yCenter]]
         }
     }
+
+    # The group stands where its cells are: beside a macro's halo that can be some rows from the point it was given.
+    lassign [center_of $centres] x y
     puts $plan [format "group %s %s %s %.2f %.2f" $group $area $kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     tie_group_inputs $block $group
-    return $area_placed
+    return [list $area_placed $x $y]
 }
