@@ -3,6 +3,7 @@
 # named in FILE, one DEF name a line, and -rd clock_only=1 leaves out the signal nets' wires and
 # the standard cells but those highlighted. -rd classes=FILE draws the clock by the classes that
 # scripts/clock_classes.py writes, each in its own colour with a key below the layout, and implies clock_only.
+# -rd spares=FILE draws the spare stage's plan the same way: its areas, and its groups by mix.
 # openroad draws the DEF three times larger than wanted, because it leaves out cells under a pixel, and KLayout
 # scales the picture down. Of a routed DEF it shows the wires on met3 and met4, which carry the long routes.
 import os
@@ -30,6 +31,17 @@ KEY_ROW = 18
 TEXT_HEIGHT = 10
 DIMMING = 150                          # alpha of the black laid over the layout under the clock
 
+# SPARE GROUPS
+# By mix, in drawing order: the key's text, colour, mark shape and size in pixels. A group's mark stands at its point
+# in the plan, and a thin line runs from it to each of its cells, which shows a group spread along its rows.
+SPARE_MIXES = {
+    "regular": ("LATTICE GROUPS ({groups})", (0, 210, 255), "square", 8),
+    "critical": ("GROUPS BY THE SUM LOGIC ({groups})", (255, 120, 30), "circle", 9),
+}
+AREA_KEY = "ROW AREAS ({areas})"
+AREA_COLOUR = (170, 170, 170)
+TETHER_ALPHA = 150
+
 DRAW = r"""
 foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
@@ -46,7 +58,7 @@ if {[info exists ::env(LAYOUT_AREA)]} {
 if {[info exists ::env(LAYOUT_CLOCK_ONLY)]} {
     lappend options -display_option [list Nets/Signal false] -display_option [list Instances/StdCells/* false]
 }
-if {[info exists ::env(LAYOUT_CLASSES)]} {
+if {[info exists ::env(LAYOUT_HIDE_CLOCK)]} {
     lappend options -display_option [list Nets/Clock false]
 }
 
@@ -198,10 +210,8 @@ def text_path(text, x, y):
     return path
 
 
-def draw_mark(painter, centre, kind, size, colour):
-    """A circle for a clock gate and a square for a buffer, outlined where it is large enough to take it."""
-    if kind == "gate":
-        size = GATE_MARK
+def draw_mark(painter, centre, shape, size, colour):
+    """A circle or a square, outlined where it is large enough to take it."""
     if not size:
         return
     if size >= 3:
@@ -212,46 +222,85 @@ def draw_mark(painter, centre, kind, size, colour):
         painter.setPen(pya.Qt.NoPen)
     painter.setBrush(pya.QBrush(pya.QColor(*colour)))
     box = pya.QRectF(centre.x - size / 2, centre.y - size / 2, size, size)
-    if kind == "gate":
+    if shape == "circle":
         painter.drawEllipse(box)
     else:
         painter.drawRect(box)
 
 
-def draw_clock(layout_image, window, nets, cells, routes):
-    """The layout dimmed, each class's wires and cells over it, and the key in rows below."""
-    width = layout_image.width()
-    height = layout_image.height()
+def clock_mark(kind, size):
+    return ("circle", GATE_MARK) if kind == "gate" else ("square", size)
 
-    # Key rows
+
+def key_rows(items, width):
+    """The key's entries placed in rows as wide as the picture, and the number of rows."""
     entries = []
     x = row = 0
-    for name in KEY_ORDER:
-        text, colour, wire, mark = CLOCK_CLASSES[name]
-        counts = {"nets": len(nets[name]),
-                  "gates": sum(1 for cell in cells if cell[0] == name and cell[1] == "gate"),
-                  "buffers": sum(1 for cell in cells if cell[0] == name and cell[1] != "gate")}
-        words = text.format(**counts)
+    for words, colour, wire, shape, size in items:
         span = 22 + text_path(words, 0, 0).boundingRect().width
         if x > 0 and x + span > width - 16:
             x = 0
             row += 1
-        kind = "gate" if counts["gates"] else "buffer"
-        entries.append((x + 8, row, words, colour, wire, kind, min(mark, 7)))
+        entries.append((x + 8, row, words, colour, wire, shape, size))
         x += span + 18
+    return entries, row + 1
 
-    image = pya.QImage(width, height + (row + 1) * KEY_ROW + 6, pya.QImage.Format_RGB32)
+
+def dimmed_canvas(layout_image, rows):
+    """The layout dimmed, with room for the key's rows below, and a painter clipped to the layout."""
+    width = layout_image.width()
+    height = layout_image.height()
+    image = pya.QImage(width, height + rows * KEY_ROW + 6, pya.QImage.Format_RGB32)
     image.fill(pya.QColor(0, 0, 0))
     painter = pya.QPainter(image)
     painter.drawImage(0, 0, layout_image)
     painter.fillRect(0, 0, width, height, pya.QColor(0, 0, 0, DIMMING))
     painter.setRenderHint(pya.QPainter.Antialiasing, True)
     painter.setClipRect(0, 0, width, height)
+    return image, painter
+
+
+def draw_key(painter, height, entries):
+    """Each entry's line and mark, and its text beside them."""
+    painter.setClipping(False)
+    for x, row, words, colour, wire, shape, size in entries:
+        baseline = height + 4 + row * KEY_ROW + (KEY_ROW + TEXT_HEIGHT) // 2
+        pen = pya.QPen(pya.QColor(*colour))
+        pen.setWidthF(max(wire, 2.0))
+        painter.setPen(pen)
+        middle = baseline - TEXT_HEIGHT / 2
+        painter.drawLine(pya.QPointF(x, middle), pya.QPointF(x + 14, middle))
+        draw_mark(painter, pya.QPointF(x + 7, middle), shape, size, colour)
+        painter.setPen(pya.Qt.NoPen)
+        painter.setBrush(pya.QBrush(pya.QColor(*colour)))
+        painter.drawPath(text_path(words, x + 20, baseline))
+
+
+def to_picture(window, width):
+    """The point in the picture, in pixels, of a point of the layout in um."""
     x0, y0, x1, y1 = window
     scale = width / (x1 - x0)
 
     def point(x, y):
         return pya.QPointF((x - x0) * scale, (y1 - y) * scale)
+    return point
+
+
+def draw_clock(layout_image, window, nets, cells, routes):
+    """The layout dimmed, each class's wires and cells over it, and the key in rows below."""
+    # Key rows
+    items = []
+    for name in KEY_ORDER:
+        text, colour, wire, mark = CLOCK_CLASSES[name]
+        counts = {"nets": len(nets[name]),
+                  "gates": sum(1 for cell in cells if cell[0] == name and cell[1] == "gate"),
+                  "buffers": sum(1 for cell in cells if cell[0] == name and cell[1] != "gate")}
+        kind = "gate" if counts["gates"] else "buffer"
+        items.append((text.format(**counts), colour, wire, *clock_mark(kind, min(mark, 7))))
+    entries, rows = key_rows(items, layout_image.width())
+
+    image, painter = dimmed_canvas(layout_image, rows)
+    point = to_picture(window, layout_image.width())
 
     # Wires
     for name, (_, colour, wire, _) in CLOCK_CLASSES.items():
@@ -268,21 +317,102 @@ def draw_clock(layout_image, window, nets, cells, routes):
     for name, (_, colour, _, mark) in CLOCK_CLASSES.items():
         for cell_class, kind, x, y in cells:
             if cell_class == name:
-                draw_mark(painter, point(x, y), kind, mark, colour)
+                draw_mark(painter, point(x, y), *clock_mark(kind, mark), colour)
 
-    # Key
-    painter.setClipping(False)
-    for x, row, words, colour, wire, kind, mark in entries:
-        baseline = height + 4 + row * KEY_ROW + (KEY_ROW + TEXT_HEIGHT) // 2
-        pen = pya.QPen(pya.QColor(*colour))
-        pen.setWidthF(max(wire, 2.0))
+    draw_key(painter, layout_image.height(), entries)
+    painter.end()
+    return image
+
+
+# SPARE DRAWING
+def read_spares(path):
+    """The plan's areas, its groups by name and its cells, in um. A cell comes before its group in the plan, so the
+    groups are matched once the whole plan is read."""
+    areas = {}
+    groups = {}
+    cells = []
+    # words in a line, and where its numbers stand
+    fields = {"area": (7, slice(3, 7)), "group": (6, slice(4, 6)), "cell": (7, slice(4, 6))}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path} line {number}"
+            if words[0] not in fields or fields[words[0]][0] != len(words):
+                fail(f"{where}: cannot read '{line.strip()}'")
+            try:
+                values = [float(word) for word in words[fields[words[0]][1]]]
+            except ValueError:
+                fail(f"{where}: cannot read '{line.strip()}'")
+            if words[0] == "area":
+                areas[words[1]] = values
+            elif words[0] == "group":
+                if words[3] not in SPARE_MIXES:
+                    fail(f"{where}: unknown mix '{words[3]}' of group {words[1]}")
+                groups[words[1]] = (words[2], words[3], *values)
+            else:
+                cells.append((words[1], words[3], *values, where))
+
+    if not groups:
+        fail(f"{path} has no spare groups")
+    for name, (area, _, _, _) in groups.items():
+        if area not in areas:
+            fail(f"{path}: group {name} is in an unknown area '{area}'")
+    for name, group, _, _, where in cells:
+        if group not in groups:
+            fail(f"{where}: cell {name} is in an unknown group '{group}'")
+    return areas, groups, [cell[:4] for cell in cells]
+
+
+def read_die(path):
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(word) for word in line.split() if word.lstrip("-").isdigit()]
+                return [value / units for value in numbers[:4]]
+    fail(f"{path} has no DIEAREA")
+
+
+def draw_spares(layout_image, window, areas, groups, cells):
+    """The layout dimmed, the plan's areas outlined, each group's mark over its cells, and the key below."""
+    items = [(AREA_KEY.format(areas=len(areas)), AREA_COLOUR, 1.0, "square", 0)]
+    for mix, (text, colour, shape, size) in SPARE_MIXES.items():
+        count = sum(1 for group in groups.values() if group[1] == mix)
+        items.append((text.format(groups=count), colour, 1.0, shape, size))
+    entries, rows = key_rows(items, layout_image.width())
+
+    image, painter = dimmed_canvas(layout_image, rows)
+    point = to_picture(window, layout_image.width())
+
+    # Areas
+    pen = pya.QPen(pya.QColor(*AREA_COLOUR))
+    pen.setWidthF(1.0)
+    painter.setPen(pen)
+    painter.setBrush(pya.Qt.NoBrush)
+    for x0, y0, x1, y1 in areas.values():
+        painter.drawRect(pya.QRectF(point(x0, y1), point(x1, y0)))
+
+    # Lines to the cells
+    for mix, (_, colour, _, _) in SPARE_MIXES.items():
+        pen = pya.QPen(pya.QColor(*colour, TETHER_ALPHA))
+        pen.setWidthF(1.0)
         painter.setPen(pen)
-        middle = baseline - TEXT_HEIGHT / 2
-        painter.drawLine(pya.QPointF(x, middle), pya.QPointF(x + 14, middle))
-        draw_mark(painter, pya.QPointF(x + 7, middle), kind, mark, colour)
-        painter.setPen(pya.Qt.NoPen)
-        painter.setBrush(pya.QBrush(pya.QColor(*colour)))
-        painter.drawPath(text_path(words, x + 20, baseline))
+        for _, group, x, y in cells:
+            _, group_mix, group_x, group_y = groups[group]
+            if group_mix == mix:
+                painter.drawLine(point(group_x, group_y), point(x, y))
+
+    # Groups
+    for mix, (_, colour, shape, size) in SPARE_MIXES.items():
+        for _, group_mix, x, y in groups.values():
+            if group_mix == mix:
+                draw_mark(painter, point(x, y), shape, size, colour)
+
+    draw_key(painter, layout_image.height(), entries)
     painter.end()
     return image
 
@@ -330,7 +460,18 @@ with tempfile.TemporaryDirectory() as folder:
             fail(f"{len(missing)} clock nets are not in the layout: {' '.join(missing[:10])}")
         window = window or die
         environment.update(LAYOUT_AREA=" ".join(f"{value:.3f}" for value in window), LAYOUT_CLOCK_ONLY="1",
-                           LAYOUT_CLASSES="1")
+                           LAYOUT_HIDE_CLOCK="1")
+
+    # The spare plan likewise, without the clock.
+    if "spares" in globals():
+        if "classes" in globals():
+            fail("spares and classes are two pictures, give one of them")
+        if not os.path.isfile(spares):  # noqa: F821
+            fail(f"no spare plan {spares}")  # noqa: F821
+        spare_areas, spare_groups, spare_cells = read_spares(spares)  # noqa: F821
+        window = window or read_die(layout)  # noqa: F821
+        environment.update(LAYOUT_AREA=" ".join(f"{value:.3f}" for value in window), LAYOUT_CLOCK_ONLY="1",
+                           LAYOUT_HIDE_CLOCK="1")
 
     result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-no_settings", "-exit", script],
                             env=environment, capture_output=True, text=True)
@@ -339,6 +480,8 @@ with tempfile.TemporaryDirectory() as folder:
     image = pya.QImage(large).scaledToWidth(WIDTH, pya.Qt.SmoothTransformation)
     if "classes" in globals():
         image = draw_clock(image, window, class_nets, class_cells, routes)
+    if "spares" in globals():
+        image = draw_spares(image, window, spare_areas, spare_groups, spare_cells)
     image = image.convertToFormat(pya.QImage.Format_Indexed8)
     if not image.save(png):  # noqa: F821
         fail(f"could not write {png}")  # noqa: F821
