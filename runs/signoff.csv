@@ -44,3 +44,18 @@ cfr_r12,setup_slack_ns,0.376724
 cfr_r12,synth_cells,89073
 cfr_r12,timed_endpoints,96724
 cfr_r12,wire_length_um,4.73486e+06
+cfr_r13,bench_latency_cycles,584
+cfr_r13,bench_samples_per_cycle,2
+cfr_r13,cell_area_um2,1.27032e+06
+cfr_r13,core_area_um2,4.61053e+06
+cfr_r13,die_area_um2,4.65861e+06
+cfr_r13,excepted_endpoints,11668
+cfr_r13,exceptions,18
+cfr_r13,hold_slack_ns,0.117051
+cfr_r13,max_delays_ns,87.9018
+cfr_r13,period_ns,9.3006
+cfr_r13,power_mw,310.184
+cfr_r13,setup_slack_ns,0.42684
+cfr_r13,synth_cells,89073
+cfr_r13,timed_endpoints,96724
+cfr_r13,wire_length_um,4.76056e+06
