@@ -7,8 +7,9 @@ second review of the plan later added four cases (R2-1 to R2-4), and a review of
 (R3-1 to R3-5). The plan's change after release 1.0 (the regrowth status bits, made as an ECO) was reviewed in the same
 way (DR-12 to DR-14), and a review of release 1.0's records and sign-off reports added R4-1 to R4-3. The plan of
 release 1.2 (a second layout with a planned clock distribution, and power recovery) added DR-15 to DR-18, and a
-review of release 1.1 added R5-1 to R5-3. Bench runs are named by their plusarg; the testbench and its runs are
-described in the verification notes.
+review of release 1.1 added R5-1 to R5-3. The plan of release 1.3 (spare cells for metal-only changes) added DR-19
+to DR-23, and a review of release 1.2 added R6-1 and R6-2. Bench runs are named by their plusarg; the testbench and
+its runs are described in the verification notes.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +285,67 @@ described in the verification notes.
      - Release 1.2 plans the trunk from the floorplan and balances the gated branches by a scripted step; its record
        compares both trees by the same script.
      - runs 014 and 016
+   * - DR-19
+     - high
+     - The bands between the macro rows and the die edge hold about 50 um of rows each, 1,610 to 1,710 um apart,
+       while a 145 um lattice puts its rows 1,595 or 1,740 um apart, so at most one band gets groups and the port 0
+       registers in the other lie 420 to 460 um from a group, across a macro. Without the channels a cell beside a
+       delay line is about 210 um from any group, and only about 85 points fall on rows.
+     - The groups follow the row areas found from the macros: a line along the middle of each band, groups down
+       each channel (between macros and at the row ends), a column in each side gap and a lattice over the centre.
+       Where an area's reach is shorter than the plan's 145 um, its groups stand closer. Lattice points on a side
+       table move out past its nearest edge.
+     - ``make r13-check-spares``: the distance from every placed logic cell to the nearest group against its
+       area's reach (runs 017 and 019)
+   * - DR-20
+     - high
+     - The plan locked only ``cfr``'s limits for release 1.3 and set its own power goal at release 1.2's figure plus
+       the spares, with clock targets of release 1.2 plus the tree builder's spread, so a figure could pass above a
+       bound that release 1.2 was held to.
+     - ``cfr_r13.limits.toml`` holds ``cfr``'s limits and release 1.2's two goals, and the power miss is a listed
+       row with its figure. Release 1.2's clock targets stay as the same numbers, and every clock tree pin is held to
+       0.30 ns at ss. The specification gives the starting utilization with and without the spares.
+     - the ``cfr_r13`` sign-off (goals), ``make r13-clock``, the floorplan check's utilization
+   * - DR-21
+     - medium
+     - A fix 150 um from its spare at ss costs the spare's delay into about 22 fF and the driver's extra wire, about
+       0.57 ns with the derate, so no path within 0.55 ns of the worst can be fixed in metal, the one-cycle
+       allocation loops among them.
+     - The specification gives a fix's delay against distance, from a test layout with the layout's own wire
+       figures, and derives each area's reach from the 5th percentile of its cells' slack, leaving a fix at
+       sign-off's setup limit. The allocation logic and the register file reach 224 to 266 um, past what the lattice
+       leaves any cell; the generator sum logic reaches 71 um with ``nand2_2``, and groups with ``nand2_2`` and
+       ``nor2_2`` stand beside it, placed on the logic's first placement; 47 of its 1,981 cells end beyond the
+       reach (listed).
+     - ``make r13-spare-reach`` and ``make r13-check-spares`` (runs 017 and 019)
+   * - DR-22
+     - low
+     - The plan's fallback, naming spare cells as inserted where the equivalence checks cannot match them, cannot be
+       written, since sign-off's inserted entries take only holds, ports, a stage and a reason.
+     - Sign-off's ``equiv`` and ``rtl`` checks run on the first routed layout with spare cells before anything was
+       built on it. Both passed, so no ``tool:`` row was needed.
+     - run 017 (``--only equiv,rtl``), and the whole sign-off of run 019
+   * - DR-23
+     - low
+     - The mix ties 30 pins low and one high on one ``conb_1``, above a fanout limit under 31. Spare cells are kept
+       from repair, so nothing would split the net, and a ``conb_1`` that abuts some cells breaks npc.2, which
+       fixed cells never get padding for.
+     - Three ``conb_1`` a group with at most 11 loads each and a free site on either side, which the spare check
+       holds on the final layout.
+     - ``make r13-check-spares`` and sign-off's electrical and DRC checks of release 1.3 (run 019)
+   * - R6-1
+     - medium
+     - Release 1.2 held clock tree pins only to the cells' 1.5 ns table limit, and its second trunk buffer saw
+       0.666 ns at ss behind a 1.7 mm unrepeated leg.
+     - Every clock tree pin is held to 0.30 ns at ss in the clock targets, and ``make signoff`` fails above it unless
+       listed. The cause of run 014's deeper tree was found in the tree builder's own report (run 018); the trunk is
+       repeated every 600 um and ends at its last repeater, which kept 12 levels in the trial (15 on the released
+       layout, where the tree builder's depth moved with the placement). The trunk's pins meet 0.30 ns up to that
+       repeater; the tree below it does not, after four fixes tried (listed with the best figure).
+     - ``make r13-clock``, runs 018 and 019
+   * - R6-2
+     - low
+     - Release 1.2's clock picture drew every clock wire alike.
+     - The clock picture draws the trunk, the tree above the leaves, the gate branches, the leaf nets and ``reg_clk``
+       in their own colours, with buffers and gates marked, for releases 1.2 and 1.3.
+     - ``make r12-clock-picture`` and ``make r13-clock-picture`` (``doc/clock_r12.png``, ``doc/clock_r13.png``)

@@ -132,6 +132,90 @@ splicing the result back. It must also stop on any global-route overflow that ``
 The figures are in the run record "012: release 1.1 as an ECO on release 1.0", sections What changed and What
 failed or went unchecked.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout made again with 195 groups of spare cells, for a later change in the metal and
+via layers alone. ``make r13-handoff`` builds the same views from it into ``build/cfr_r13/handoff/`` and checks
+them as above, with the supply labels, and ``make r13-handoff-report`` prints their figures. ``make r13-compare-lef``
+holds its LEF to release 1.2's. Read from the views of the layout that run 019 signed off:
+
+- The outline, the pin table, the LEF's pins, the supply straps and feed points, the supply pin shapes and their
+  labels, and the SDC are release 1.2's. The LEF's obstructions differ.
+- The netlists hold the 3,510 spare cells, whose outputs drive nothing. Their 195 flops are out of the scan chains,
+  so the nine chains hold the same 21,954 flops as before, in another order, and release 1.3's chain file replaces
+  release 1.2's.
+- The timing views change again, and the chip's clock tree must be balanced to them:
+
+.. list-table:: Mean register latency in the timing views (ns)
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.2
+     - release 1.3
+     - change
+   * - ``core_clk``, slow
+     - 5.369
+     - 5.440
+     - +0.071
+   * - ``core_clk``, typical
+     - 2.947
+     - 2.990
+     - +0.043
+   * - ``core_clk``, fast
+     - 1.952
+     - 1.981
+     - +0.029
+   * - ``reg_clk``, slow / typical / fast
+     - 2.266 / 1.248 / 0.827
+     - 2.113 / 1.171 / 0.779
+     - -0.153 / -0.077 / -0.048
+
+A chip tree balanced to release 1.2 would see release 1.3's ``core_clk`` port registers clocked up to 0.07 ns late
+and its ``reg_clk`` ones up to 0.15 ns early. The spread of ``core_clk`` insertion in the views grows from release
+1.2's to 5.165 to 5.941 ns at the slow corner. Against the views' own budgets the worst slack of each group is:
+
+.. list-table:: Worst setup slack at the slow corner and hold slack at the fast corner, func (timing views, ns)
+   :header-rows: 1
+
+   * - ports
+     - setup, release 1.2
+     - setup, release 1.3
+     - hold, release 1.2
+     - hold, release 1.3
+   * - ``cap_in_data``
+     - 1.329
+     - 1.188
+     - 0.152
+     - 0.125
+   * - ``cap_out_data``
+     - 0.837
+     - 0.623
+     - 0.205
+     - 0.197
+   * - ``in_data``
+     - 2.658
+     - 2.338
+     - 0.217
+     - 0.196
+   * - ``out_data``
+     - 2.047
+     - 2.427
+     - 0.153
+     - 0.168
+   * - ``reg_rdata``
+     - 3.668
+     - 3.970
+     - 0.788
+     - 0.686
+
+The block draws 310.2 mW on the workload, 1.0 mW of it in the spare flops (run 019). What the chip does not redo:
+the floorplan slot, the pin connections, the supply connections and the GDS's labels stay as they are for releases
+1.1 and 1.2.
+
+A later metal-only change redraws only the block's metal and via layers. The chip then takes its new views,
+netlists and GDS as for any release, and the block's base layers stay as release 1.3's.
+
 Release 1.2
 -----------
 

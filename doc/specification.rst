@@ -689,3 +689,242 @@ offset, and held by ``make r12-clock`` (``scripts/clock.mk``). A target that the
    * - power on the workload and setup slack
      - at most 300 mW with at least +0.30 ns (312.8 and +0.332; 306.1, listed, and +0.377)
      - sign-off goals of ``cfr_r12``
+
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 is release 1.2's layout made again with spare cells designed in, so that a later logic fix can be made
+in the metal and via layers alone. Release 1.1 needed every mask for 227 added cells. The function, the RTL and the
+IHP reference (``cfr_ihp_eco1``) stay release 1.1's. The stages that do not change run release 1.0's or 1.2's
+scripts with release 1.3's settings (``flow/cfr_r13/``), in ``build/cfr_r13``, and sign-off is
+``signoff/cfr_r13.toml``. Releases 1.0 to 1.2 build from their own scripts as before. The metal-only change itself
+is a later release; this one builds the base, and its spare plan follows general rules and the design's own data,
+not a known change.
+
+The block replaces release 1.2 at the chip. Outline, signal pins and met5 supply pins are release 1.2's,
+``make r13-compare-lef`` holds the abstract to release 1.2's but for its obstructions, and sign-off's frozen check
+holds the ports, pins, pin order and outline to release 1.2's final DEF.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is 18 cells in three adjacent rows. Its mix comes from the cell kinds that release 1.1's ECO added and the
+commonest logic kinds of the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``nand2_1``, ``nor2_1`` (``nand2_2``, ``nor2_2`` in a critical group), ``inv_2``
+     - 2 each
+   * - ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_4``, ``inv_4``
+     - 1 each
+   * - ``sdfrtp_1``, the design's register kind after the scan swap
+     - 1
+   * - ``conb_1`` tie cells
+     - 3
+
+Every input is tied, so that a change reconnects pins in metal alone: 30 pins low and the flop's ``RESET_B`` high.
+The first two tie cells take 11 low pins each, the third the other 8 and ``RESET_B``. Each tie cell keeps a free
+site on either side, since a ``conb_1`` that abuts some cells breaks npc.2. Outputs stay unconnected. The flop's
+clock pin is a sink of ``core_clk`` below the trunk, so the tree builder hangs it on its nearest ungated leaf and a
+change that uses it needs no new clock wire. Its data and scan inputs are tied low, and it stays out of the scan
+chains. Every spare cell is fixed and held from repair, resizing, buffer removal, the recovery stage and the ECO
+rounds; taps and fillers go round them.
+
+A metal-only change can thus add small logic (two-input gates, and-or-invert, xor and mux functions, inverters and
+buffers up to ``buf_4``) and one register a group on ``core_clk``, near where the logic stands. It cannot add a
+stronger driver than ``buf_4`` or ``inv_4``, a register in the ``reg_clk`` domain unless a spare flop's clock pin is
+moved to a ``reg_clk`` net in metal (that tree runs only over the register port's corner), a register on a scan
+chain without a new chain order for the test program, or more logic in one place than the groups within reach hold.
+
+Reach
+~~~~~
+
+A fix reconnects a spare gate into a path, which adds the original driver's delay into the extra wire and the
+spare's input, the wire, and the spare's own delay. ``make r13-spare-reach`` times this at the slow corner with
+sign-off's 5% derates, on release 1.2's routed layout (``scripts/spare_reach.tcl`` and ``.py``): the driver is the
+netlist's commonest (``fa_1``, 20,984 nets) with its typical net, the wire takes 0.207 fF and 0.525 ohm a micron from
+the layout's own extraction, and the spare drives 22 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance (um)
+     - 0
+     - 40
+     - 100
+     - 150
+     - 200
+     - 400
+   * - fix with ``nand2_1`` (ns)
+     - 0.411
+     - 0.532
+     - 0.703
+     - 0.835
+     - 0.948
+     - 1.385
+   * - fix with ``nand2_2`` (ns)
+     - 0.344
+     - 0.452
+     - 0.623
+     - 0.748
+     - 0.861
+     - 1.281
+
+An area's reach is the largest distance whose fix fits in the 5th percentile of its cells' worst setup slack on
+release 1.2's layout, less 0.028 ns, the most that sign-off reads below the flow (95th percentile over the register
+data pins). A fix is thus held to sign-off's setup limit. Against release 1.3's goal of +0.30 ns the reaches fall
+to 60 to 88 um and the generator sum logic has none (run 017). Distances count along x plus y, as wires run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - cells
+     - 5th percentile of slack (ns)
+     - reach (um)
+   * - south band
+     - 4,450
+     - 0.962
+     - 194
+   * - north band
+     - 5,468
+     - 0.996
+     - 209
+   * - channels (between macros and at the row ends)
+     - 3,071
+     - 0.994
+     - 208
+   * - side gaps
+     - 757
+     - 0.990
+     - 206
+   * - centre
+     - 83,011
+     - 0.915
+     - 173
+   * - one-cycle allocation logic of each stage and lane
+     - 531
+     - 1.126
+     - 266 with ``nand2_1``
+   * - generator busy-to-sum logic
+     - 1,878
+     - 0.569
+     - 71 with ``nand2_2``, 43 with ``nand2_1``
+   * - register file
+     - 2,602
+     - 1.031
+     - 224 with ``nand2_1``
+
+The named logic is each set of registers (``u_allocator``, ``u_sum``, ``u_registers.u_file``) with the
+combinational cells of its one-cycle fan-in. The allocation logic and the register file reach further than the
+lattice leaves any cell from a group (145 um, and 10 um for a group's spread), so the lattice serves them. The
+generator sum logic reaches 71 um only with the stronger gates, so it gets groups of its own.
+
+Placement
+~~~~~~~~~
+
+The spare stage finds the row areas from the macros before global placement: the two bands between the macro
+rows and the die edges, the channels of each macro row (between macros and between a row's end macro and the core
+edge), the side gaps between the side tables and the core edge, and the centre between the rows. Groups stand at the
+plan's 145 um pitch, or closer where an area's reach needs it:
+
+- a line along the middle of each band, 18 groups each;
+- each channel as few groups down its middle as its reach allows, two in each of the ten;
+- a column of three in each side gap;
+- a lattice of 18 by 5 over the centre. Its points on a side table move out past the table's nearest edge, and
+  points that land in a side gap or within 36 um of another are dropped, 80 groups.
+
+The critical stage places the sum logic's groups on the first placement, before timing-driven placement: from the
+west, a group goes to a point on the logic's own cells about half the reach east of the first cell that none covers
+yet, and covers every cell within 51 um of where it lands (71 um less 20 um for what later steps move). A group
+whose rows are taken tries a row or some sites further, nearest first, so that its cells stay within 24 um of its
+centre, and its point is that centre. Timing-driven placement then places the logic round the groups. After
+placement the free sites beside the logic could not hold a group together (run 017). On the final layout 47 of the
+sum logic's 1,981 cells, most of them inverters and repair buffers on long nets into it, lie beyond 71 um (listed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - groups
+   * - bands
+     - 36
+   * - channels
+     - 20
+   * - side gaps
+     - 6
+   * - centre
+     - 80
+   * - generator sum logic (critical mix)
+     - 53 (51 in the centre, 2 in the south band)
+   * - in all
+     - 195 groups, 3,510 cells, 24,197 um2
+
+Area, utilization and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells take 24,197 um2, 2.1% of the cells after the scan swap, in the same outline. The function's cells
+and taps start at 56.07% of the rows, 56.89% with the lattice's groups and 57.21% with all of them, inside the
+floorplan check's 56 +- 1.5%. The plan's 118 groups took 1.2%; the reach and the sum logic's groups add 77. At the
+typical corner each spare flop takes about 7 uW in its clock pin and leaf wire, so about 1.4 mW in all, and the tied
+gates only leak. Release 1.2 took 306.1 mW, so the locked 300 mW stays out of reach (listed).
+
+Clock distribution of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's second trunk buffer saw 0.666 ns at the slow corner behind its unrepeated 1.7 mm leg, and legs of
+600 um had made the tree five levels deeper in run 014. The tree builder's report showed why (run 018): it builds
+below the held trunk, added a root buffer of its own behind a sharp trunk end at the middle, and spent two more
+levels on balance with short stages. Release 1.3 therefore:
+
+- repeats the trunk every 600 um with ``clkbuf_16`` along the south ``in_`` corridor (three buffers, at x 16, 552
+  and 1,088 um) and ends it at the last one, so that the tree builder's own root takes the rise to the middle;
+- gives a clock gate whose output edge is slower than 0.25 ns at the slow corner the strongest gate cell
+  (``sdlclkp_4``, two gates);
+- balances the gated branches as release 1.2 does, then removes the clock cells that balancing leaves without loads;
+- splits, in the first ECO round on the routed layout, each leaf net with a register clock pin slower than 0.19 ns
+  at the slow corner: the far half of its loads goes to a copy of its buffer fed from the same net (17 nets), after
+  sign-off read 0.154 ns at the typical corner at one such net's far end.
+
+The tree builder's depth moves with the placement: 12 levels in run 018's trial and 15 on the released layout. The trunk's own pins meet 0.30 ns up to the last buffer's input, but the tree builder's
+upper levels run wires up to 850 um from ``clkbuf_8`` buffers and their loads see up to 0.47 ns. A limit of 0.28 ns
+on every clock pin while the tree is built met 0.30 ns but took the tree to 19 levels and the register skew to
+0.50 ns, and stronger drivers or wider wires on those nets made it worse (run 018), so the every-pin figure is
+listed.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare targets are held by ``make r13-check-spares`` and the clock targets by ``make r13-clock``, both in
+``make signoff``. A target that the layout misses stands in ``signoff/own_pending`` with its figure and reason, and
+the check prints it without failing. Release 1.2's figures and run 019's are in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - basis
+   * - spare groups and cells, by kind of area
+     - as derived above (none; 195 groups, 3,510 cells)
+     - the reach and the row areas
+   * - distance from any placed logic cell to the nearest group, along x plus y
+     - at most the area's reach (none; within reach but 47 cells of the sum logic, listed)
+     - the reach derivation
+   * - spare cells
+     - every one present, fixed, within 24 um of its group's point, inputs tied, outputs unloaded, at most 11 loads
+       a tie cell with a free site on either side, flops on an ungated ``core_clk`` leaf
+     - the spare plan
+   * - clock targets of release 1.2
+     - the same numbers (13 and 15 levels, 5.80 and 6.18 ns, 0.31 and 0.78 ns of skew, branches within 0.09 and
+       0.33 ns, 0.64 and 0.82 ns of offset, 38.8 and 41.8 mW; listed where missed)
+     - release 1.2's targets
+   * - slew at every clock tree pin, trunk and gates included, slow corner
+     - at most 0.30 ns (0.666; 0.472 ns, listed)
+     - 1.5 times the tree's aim at the register pins
+   * - power on the workload and setup slack
+     - at most 300 mW with at least +0.30 ns (306.1 and +0.377; 310.2, listed, and +0.427)
+     - sign-off goals of ``cfr_r13``

@@ -10,8 +10,9 @@ figures below are that run's, and those of the project's own scripts on the same
 .. image:: ../doc/clock_r12.png
    :width: 600
 
-The clock nets' wires on met3 and met4 over the floorplan of release 1.2, from the pin on the west edge through the
-trunk to the middle and out to the leaves (``make r12-clock-picture``).
+The clock nets' wires over the floorplan of release 1.2, from the pin on the west edge through the trunk to the
+middle and out to the leaves (``make r12-clock-picture``). The picture was drawn again for release 1.3 with each
+class of the clock in its own colour: trunk, tree above the leaves, gate branches, leaf nets and ``reg_clk``.
 
 Sign-off
 --------
