@@ -286,3 +286,22 @@ labels, ``make r12-check-floorplan``) and adds these, each seen to fail on edite
 A miss of these checks that stays is a row of ``signoff/own_pending`` with its figure and reason (the trunk's port
 leg, and the clock targets for levels, insertion and derated offset); the check prints the row's reason with the
 miss and does not count it, and prints a note for a row that no longer matches.
+
+Release 1.3 runs the same checks on its own layout (``make r13-checks``, ``make r13-handoff``, ``make
+r13-check-floorplan``, ``make r13-compare-lef`` against release 1.2, ``make r13-clock``), with its misses under the
+row prefixes ``r13-trunk:``, ``r13-clock:`` and ``spare:``, and adds these:
+
+- ``scripts/check_spares.py`` holds the final layout to the spare plan that the spare and critical stages write:
+  groups by kind of area against the specification's counts, every planned cell present with its master, site,
+  orientation and fixed status, within 24 um of its group's point, no spare cell outside the plan, every input on a
+  tie cell of its group at the right level, no output driving a net, at most 11 loads a tie cell and a free site or
+  filler on either side of it, every flop's clock on an ungated ``core_clk`` net, and the distance from every placed
+  logic cell to the nearest group against its area's reach (the named logic's cells found by tracing their
+  registers' one-cycle fan-in). It failed on a resized and moved spare cell, a spare output put on a tie net with a
+  spare input taken off it, a plan line naming an unknown group, and groups whose cells spread over hundreds of
+  microns (run 017). ``make r13-check-floorplan`` runs it with the floorplan and trunk checks.
+- The floorplan check takes the spare plan and counts the spare flops apart from the scan chains; without it, it
+  failed on 198 flops in no chain.
+- ``scripts/spare_reach.py`` derives the reach table from the timing of release 1.2's layout. It stopped on a floor
+  table with a macro missing and on a cell placed inside a macro.
+- The clock targets hold every clock tree pin to 0.30 ns for release 1.3; the first release 1.3 layouts failed it.

@@ -199,3 +199,38 @@ that decided something stands beside this table.
      - 102,010
      - 1.25
      - :doc:`016-release-1-2`
+   * - 017
+     - working tree after 2870015 to 7c87000
+     - release 1.3 spare plans, each to the final layout with the spare check; sign-off's equivalence checks on the
+       first routed layout with spare cells
+     - +0.154 to +0.555 (flow, final)
+     - 0.0
+     - +0.13 (flow, final)
+     - 0 to 2
+     - 0
+     - 101,500 to 105,600
+     -
+     - :doc:`017-spare-cells`
+   * - 018
+     - working tree after 2870015 to d2fd2c3
+     - release 1.3 clock trunk trials: cause of the deeper tree, four fixes of the every-pin slew, split of slow leaf
+       nets; clock tree stage or final layout with the clock figures
+     - +0.43 to +0.56 (final, sign-off's clock and slack checks)
+     - 0.0
+     - +0.11 (sign-off)
+     - 0
+     - 0
+     - about 104,000
+     -
+     - :doc:`018-clock-trunk`
+   * - 019
+     - 8fb6e27, ad0fd12
+     - release 1.3: whole sign-off of ``cfr_r13`` with --record, then a clean checkout's make signoff
+     - +0.427 (sign-off)
+     - 0.0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 105,587
+     - 1.27
+     - :doc:`019-release-1-3`
