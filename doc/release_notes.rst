@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout made again with spare cells designed in, so that a later logic fix can be made
+in the metal and via layers alone. The function, the registers and the IHP reference are release 1.1's, and
+releases 1.0 to 1.2 still build and sign off from their own scripts, byte for byte. The block replaces release 1.2
+at the chip physically: the outline, the signal pins and the met5 supply pins are the same, and its abstract
+differs from release 1.2's only in its obstructions. Its timing views differ, so the chip's clock tree must be
+balanced to them (integration notes).
+
+What changed in the layout:
+
+- 195 groups of 18 spare cells (two each of ``nand2``, ``nor2`` and ``inv_2``, one each of ``and2``, ``or2``,
+  ``a21oi``, ``o21ai``, ``xor2``, ``mux2``, ``buf_4``, ``inv_4`` and ``sdfrtp_1``, and three tie cells) stand over
+  the floorplan: a line along each band, two in each channel, three in each side gap and a lattice of 80 over the
+  centre, spaced by the plan's 145 um or by each area's reach, and 53 groups with ``nand2_2`` and ``nor2_2``
+  beside the generator sum logic. Every input is tied, every output open, the flops hang on ``core_clk`` leaves out
+  of the scan chains, and every spare cell is fixed and held from repair.
+- The reach of a metal fix comes from timing: 173 to 209 um in the areas, 71 um for the sum logic, leaving a fix at
+  sign-off's setup limit (specification, Release 1.3).
+- The ``core_clk`` trunk is repeated every 600 um in the corridor and ends at its last buffer, so its pins stay
+  under 0.25 ns at the slow corner. Clock gates with slow output edges take ``sdlclkp_4``, balancing no longer
+  leaves buffers without loads, and leaf nets slower than 0.19 ns on the routed layout are split.
+
+.. list-table:: Release 1.3 against release 1.2 (sign-off runs 019 and 016, clock figures by the project's script)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - power on the workload, of it clock, of it spare flops
+     - 306.1 mW, 38.8 mW, none
+     - 310.2 mW, 41.8 mW, 1.0 mW
+   * - setup slack, func / shift, ss
+     - +0.377 / +5.78 ns
+     - +0.427 / +4.78 ns
+   * - hold slack, ff
+     - +0.097 ns
+     - +0.117 ns
+   * - clock levels, insertion and skew at ss (without derates)
+     - 13, 5.796 ns, 0.306 ns
+     - 15, 6.180 ns, 0.776 ns
+   * - slowest clock tree pin at ss
+     - 0.666 ns
+     - 0.472 ns
+   * - placed cells, starting utilization, IR drop
+     - 102,010, 56.07%, 0.43%
+     - 105,587, 57.21%, 0.43%
+
+Open after release 1.3, each listed with its figure and the attempts behind it:
+
+- Power is 310.2 mW against the goal of 300 mW (``signoff/pending``), 1.0 mW of it in the spare flops and 3.0 mW
+  more than release 1.2's in the clock network.
+- The clock misses seven targets (``signoff/own_pending``): 15 levels, 6.18 ns of insertion, 0.78 ns of register
+  skew, gated branches up to 0.33 ns from their region, 0.82 ns of derated offset, 0.47 ns at the slowest tree pin
+  and 41.8 mW. Release 1.2 met the skew and branch targets; the tree builder's result moved with each placement
+  (12 to 18 levels in runs 017 and 018), routing doubled this layout's skew, and balancing did not settle. A limit of
+  0.28 ns on every clock pin met the slew target but took the tree to 19 levels (run 018).
+- 47 of the sum logic's 1,981 cells, most of them inverters and repair buffers on long nets, lie beyond its 71 um
+  reach.
+- The spare flops are out of the scan chains, so a change that uses one adds a register that scan does not reach
+  unless the change also stitches it in.
+- The trunk's port leg runs 97 um on met3 down the die's west edge, as in release 1.2.
+
 Release 1.2
 -----------
 
