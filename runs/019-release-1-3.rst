@@ -76,6 +76,13 @@ earlier releases rebuilt byte for byte:
    cfr_r12     40038894             14848183
    cfr_r13     cd152620             4a9e3b72
 
+A clean clone of 1b8562b ran ``bash .ci/run`` with ``CI=true``, an empty ``HOME`` and nothing else running on the
+machine: 25 steps passed, 0 failed, in 911 s (15.2 minutes, against the 30-minute aim). The three full-size layouts
+(releases 1.0, 1.2 and 1.3) ran side by side on five threads each in 182 s; ``r13-signoff-ci``, ``r13-early``,
+``r13-equiv`` and ``r13-check-floorplan`` (with the trunk and spare checks) took 15, 44, 20 and 19 s. No check was
+dropped. An earlier clone's run stopped at the eighteenth step when the disk filled, with the clean clone's
+``make signoff`` build (about 40 GB) still on it; that run is not counted.
+
 Targets
 -------
 
