@@ -81,7 +81,7 @@ machine: 25 steps passed, 0 failed, in 911 s (15.2 minutes, against the 30-minut
 (releases 1.0, 1.2 and 1.3) ran side by side on five threads each in 182 s; ``r13-signoff-ci``, ``r13-early``,
 ``r13-equiv`` and ``r13-check-floorplan`` (with the trunk and spare checks) took 15, 44, 20 and 19 s. No check was
 dropped. An earlier clone's run stopped at the eighteenth step when the disk filled, with the clean clone's
-``make signoff`` build (about 40 GB) still on it; that run is not counted.
+``make signoff`` build and the trial layouts still on it; that run is not counted.
 
 Targets
 -------
