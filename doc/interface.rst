@@ -250,7 +250,8 @@ as zero and ignores writes. Thresholds are magnitudes in the sample LSB. Gains a
      - RO, W1C
      - 0x3
      - 0 STAGE1_IDLE (RO), 1 STAGE2_IDLE (RO), 2 PHASE_ERROR0, 3 PHASE_ERROR1, 4 TABLE_ERROR1, 5 TABLE_ERROR2,
-       6 STAGE1_REGROWTH, 7 STAGE2_REGROWTH (both new in release 1.1)
+       6 STAGE1_REGROWTH, 7 STAGE2_REGROWTH (both new in release 1.1), 8 STAGE1_DROP, 9 STAGE2_DROP (both new in
+       release 1.4)
    * - 0x004
      - CLIP_THRESHOLD
      - RW
@@ -324,11 +325,19 @@ as zero and ignores writes. Thresholds are magnitudes in the sample LSB. Gains a
 
 Counters are 16 bits and stop at 0xFFFF. Antenna a is 2L + phase.
 
-The sticky bits of STATUS (2 to 7) are set by their events and cleared by writing a one to them, or by the core
+The sticky bits of STATUS (2 to 9) are set by their events and cleared by writing a one to them, or by the core
 reset. ``STAGE1_REGROWTH`` and ``STAGE2_REGROWTH`` are new in release 1.1, so that software learns from one read
 whether a stage left any sample above its threshold. Such a bit is set at every edge at which one of its stage's four
 regrowth counters counts an event, and also at an edge at which such an event meets a counter that stands at 0xFFFF.
 Release 1.0 reads bits 6 and 7 as zero.
+
+``STAGE1_DROP`` and ``STAGE2_DROP`` are new in release 1.4, so that software learns from one read whether a stage
+dropped a peak for lack of a free generator. Such a bit is set at every edge at which either lane's drop counter of
+its stage counts an event, and also at an edge at which such an event meets a counter that stands at 0xFFFF, so the
+bit and the two counters agree edge for edge. A disabled stage drops nothing and sets nothing. Releases 1.0 to 1.3
+read bits 8 and 9 as zero.
+
+A write to STATUS returns zero on ``reg_rdata``, as every write does, also while a sticky bit is set.
 
 When requests meet
 ------------------
@@ -350,6 +359,14 @@ When requests meet
      - the counter stays at 0xFFFF, and the stage's regrowth bit is set
    * - regrowth bit of one stage cleared (release 1.1)
      - the other stage's bit and the other sticky bits keep their values
+   * - STATUS read at the edge of a peak drop (release 1.4)
+     - the read returns the value from before that edge, so the bit may still read as zero
+   * - peak drop at a drop counter that stands at 0xFFFF (release 1.4)
+     - the counter stays at 0xFFFF, and the stage's drop bit is set
+   * - drop bit of one stage cleared (release 1.4)
+     - the other stage's bit and the other sticky bits keep their values
+   * - write of one to a drop bit at the edge of a peak drop (release 1.4)
+     - the bit stays set, and the write returns zero on ``reg_rdata``
    * - threshold or gain written while a peak is in flight
      - each sample uses the values sampled at its own edges (clip at n+2, stage detection and error at s0+1, regrowth
        at o+1), so a sample sees either the old or the new value in all its steps of one unit
