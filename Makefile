@@ -99,12 +99,14 @@ $(eval $(call bench_rules,cfr_ihp))
 
 # RELEASE 1.1
 include eco/eco1.mk
+include eco/r14.mk
 ifneq ($(wildcard flow/layout.mk),)
 ifndef VIEWS_ONLY
 include flow/eco1.mk
 cfr_eco1_EQUIV_NETLIST = $(ECO1_DIR)/final.v
 include flow/r12.mk
 include flow/r13.mk
+include flow/r14.mk
 include scripts/clock.mk
 include scripts/trunk.mk
 endif
