@@ -109,6 +109,7 @@ include flow/r13.mk
 include flow/r14.mk
 include scripts/clock.mk
 include scripts/trunk.mk
+include scripts/skew.mk
 endif
 endif
 $(eval $(call equivalence_rules,cfr_eco1))
