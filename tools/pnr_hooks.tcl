@@ -10,6 +10,11 @@ proc estimate_with_rules {rules_file} {
 # against 2,019 in 18 with the option.
 set clock_tree_options [list -max_slew $clock_slew_aim -max_skew $clock_skew_limit]
 
+# METAL-ONLY ROUTING
+# laypnr's detailed router can route a change without timing, which the scratch design of a metal-only change has
+# none of, and cure antenna violations with metal bridges alone, adding no diode.
+set eco_route_options {-no_timing -bridge_antennas}
+
 # WIRING CHECK
 # laypnr's check_wiring finds opens and dead ends by the metal alone, also where a pin has moved under a routed wire.
 proc wiring_faults {} {
