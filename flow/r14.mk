@@ -36,15 +36,16 @@ $(R14_DIR)/plan.json $(R14_DIR)/gates.tsv $(R14_DIR)/edit.odb: $(R14_DIR)/edit.d
 
 # WIRING
 $(R14_DIR)/scratch.def: $(R14_DIR)/edit.def $(R14_DIR)/plan.json scripts/eco_def.py
-	$(R14_DEF_TOOL) scratch --def $< --plan $(R14_DIR)/plan.json --tech $(R14_TECH_LEF) --out $@ \
-	    > $(R14_DIR)/scratch.log 2>&1 || { tail -20 $(R14_DIR)/scratch.log; exit 1; }
+	$(R14_DEF_TOOL) scratch --def $< --plan $(R14_DIR)/plan.json --tech $(R14_TECH_LEF) --top-layer met3 \
+	    --move-pruned --out $@ > $(R14_DIR)/scratch.log 2>&1 || { tail -20 $(R14_DIR)/scratch.log; exit 1; }
 
-$(R14_DIR)/routed.def: $(R14_DIR)/scratch.def flow/cfr_r14/route.tcl
+$(R14_DIR)/routed.def: $(R14_DIR)/scratch.def flow/cfr_r14/route.tcl $(PNR_HOOKS)
 	$(R14_ENV) $(PNR) flow/cfr_r14/route.tcl > $(R14_DIR)/route.log 2>&1 || { tail -30 $(R14_DIR)/route.log; exit 1; }
 	grep -h '^route:' $(R14_DIR)/route.log
 
 $(R14_DIR)/eco.def: $(R14_DIR)/routed.def $(R14_DIR)/edit.def scripts/eco_def.py
-	$(R14_DEF_TOOL) splice --def $(R14_DIR)/edit.def --routed $< --plan $(R14_DIR)/plan.json --tech $(R14_TECH_LEF) \
+	$(R14_DEF_TOOL) splice --def $(R14_DIR)/edit.def --routed $< --scratch $(R14_DIR)/scratch.def \
+	    --drc $(R14_DIR)/reports/route_drc.rpt --plan $(R14_DIR)/plan.json --tech $(R14_TECH_LEF) --top-layer met3 \
 	    --out $@ > $(R14_DIR)/splice.log 2>&1 || { tail -20 $(R14_DIR)/splice.log; exit 1; }
 	cat $(R14_DIR)/splice.log
 
@@ -73,11 +74,12 @@ $(R14_DIR)/final.gds: $(R14_DIR)/final.def $(R14_HANDOFF)/cfr.lef scripts/merge_
 	    || { tail -20 $(R14_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(R14_DIR)/gds.log
 
-.PHONY: r14-edit r14-route r14-layout r14-final
+.PHONY: r14-edit r14-route r14-layout r14-final r14-gds
 r14-edit: $(R14_DIR)/edit.def
 r14-route: $(R14_DIR)/eco.def
 r14-layout: $(R14_DIR)/eco.odb
-r14-final: $(R14_DIR)/final.odb $(R14_DIR)/final.gds $(R14_DIR)/scan_chains.txt
+r14-final: $(R14_DIR)/final.odb $(R14_DIR)/scan_chains.txt
+r14-gds: $(R14_DIR)/final.gds
 
 # MASKS
 # Every GDS layer whose shapes differ from release 1.3's. The held layers must not.
@@ -98,7 +100,7 @@ R14_FINAL_FILES = $(addprefix $(R14_DIR)/,final.odb final.def final.v final_slow
 R14_VIEWS = $(MAKE) --no-print-directory VIEWS_ONLY=1 BUILD_DIR=$(R14_DIR) NETLIST=$(R14_NETLIST) \
     CHECK_DIR=$(BUILD)/cfr_r14/checks HANDOFF_CHECK_FLAGS=--supply-labels
 
-.PHONY: r14-handoff r14-handoff-report r14-checks r14-check-floorplan r14-compare-lef
+.PHONY: r14-handoff r14-handoff-report r14-checks r14-check-floorplan r14-compare-lef r14-check-spares
 $(R14_HANDOFF)/cfr.lef: $(R14_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)
 	$(R14_VIEWS) $@
 
@@ -111,7 +113,16 @@ r14-handoff-report: $(R14_FINAL_FILES)
 r14-checks: $(R14_FINAL_FILES) $(R14_NETLIST)
 	$(R14_VIEWS) checks
 
-r14-check-floorplan: $(R14_DIR)/final.def $(R14_DIR)/scan_chains.txt $(R13_DIR)/spares.txt scripts/check_floorplan.py
+# The spares that the change used are the gate list's, every other spare is as release 1.3 left it, and the table
+# counts what remains by kind and area.
+r14-check-spares: $(R14_DIR)/final.def $(R14_DIR)/gates.tsv $(R13_DIR)/final.def $(R13_DIR)/spares.txt \
+        scripts/check_spare_use.py
+	$(PYTHON) scripts/check_spare_use.py --start $(R13_DIR)/final.def --def $(R14_DIR)/final.def \
+	    --plan $(R13_DIR)/spares.txt --gates $(R14_DIR)/gates.tsv $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --out $(BUILD)/cfr_r14/spares.tsv
+
+r14-check-floorplan: $(R14_DIR)/final.def $(R14_DIR)/scan_chains.txt $(R13_DIR)/spares.txt scripts/check_floorplan.py \
+        r14-check-spares
 	$(PYTHON) scripts/check_floorplan.py --def $(R14_DIR)/final.def --util-def $(R13_DIR)/gplace.def \
 	    --chains $(R14_DIR)/scan_chains.txt $(addprefix --lef ,$(LAYOUT_LEFS)) --settings flow/cfr/settings.tcl \
 	    --spares $(R13_DIR)/spares.txt
@@ -139,3 +150,28 @@ r14-signoff-ci: r14-sources r14-cases
 # Sign-off's equivalence checks on the first routed layout of the change, before anything else is built on it.
 r14-signoff-equiv: $(R14_DIR)/final.def $(R14_DIR)/final.gds r14-synth
 	$(SIGNOFF) run signoff/cfr_r14.toml --only equiv,rtl --out $(BUILD)/signoff/cfr_r14.equiv
+
+# CLOCK
+# Release 1.4 is held to release 1.3's clock targets, its misses listed under its own prefix, and its clock figures
+# are set beside release 1.3's: the tree is the same, and latency may move only by the new wires' coupling.
+R14_POWER_REPORT ?= $(BUILD)/signoff/cfr_r14/report.json
+R14_CLOCK_TARGETS = --max-levels 12 --max-insertion 3.8 --max-skew 0.35 --max-branch-offset 0.10 \
+    --max-clock-offset 0.35 --slow-slew-aim $(CLOCK_SLEW_AIM) --slew-limit $(CLOCK_SLEW_LIMIT) \
+    --tree-slew-limit $(R13_TREE_SLEW_LIMIT) --power-report $(R14_POWER_REPORT) --max-clock-power 38.0 \
+    --listed $(OWN_PENDING) --listed-prefix r14-clock:
+R14_CLOCK_TOLERANCE = 0.010
+
+.PHONY: r14-clock r14-clock-compare
+r14-clock:
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(R14_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r14/clock \
+	    CLOCK_REGIONS=$(R13_DIR)/clock_regions.txt CLOCK_TARGETS='$(R14_CLOCK_TARGETS)'
+	$(MAKE) --no-print-directory r14-clock-compare
+
+r14-clock-compare: scripts/clock_compare.py
+	$(MAKE) --no-print-directory clock-figures CLOCK_LAYOUT_DIR=$(R13_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r13/clock \
+	    CLOCK_REGIONS=$(R13_DIR)/clock_regions.txt
+	$(MAKE) --no-print-directory clock-figures CLOCK_LAYOUT_DIR=$(R14_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r14/clock \
+	    CLOCK_REGIONS=$(R13_DIR)/clock_regions.txt
+	$(PYTHON) scripts/clock_compare.py --start $(BUILD)/cfr_r13/clock --changed $(BUILD)/cfr_r14/clock \
+	    --runs $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(corner)_$(mode))) \
+	    --tolerance $(R14_CLOCK_TOLERANCE) --out $(BUILD)/cfr_r14/clock/compare.tsv

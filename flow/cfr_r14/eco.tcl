@@ -11,7 +11,7 @@ set out_dir $::env(BUILD_DIR)
 set insts_before [llength [$block getInsts]]
 
 set taps [eco_taps $block]
-lassign [eco_gate_list $block] gates moved
+lassign [eco_gate_list $block $taps] gates moved
 set chosen [eco_choose $block $taps $gates $moved]
 set plan [eco_apply $block $taps $gates $moved $chosen]
 lassign $plan new_nets branches pruned
@@ -20,7 +20,8 @@ if {[llength [$block getInsts]] != $insts_before} {
 }
 
 # GATE LIST
-# The gate list as built: each gate's spare, place and nets.
+# The gate list as built: each gate's spare, place and the nets of all its signal pins, those left on their tie
+# net included.
 set file [open $out_dir/gates.tsv w]
 puts $file "gate\tkind\tfunction\tspare\tx_um\ty_um\tpins"
 foreach gate $gates {
@@ -28,8 +29,10 @@ foreach gate $gates {
     set inst [dict get $chosen $name]
     set box [$inst getBBox]
     set joined {}
-    foreach {pin net} $pins {
-        lappend joined "$pin=[[[$inst findITerm $pin] getNet] getName]"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend joined "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+        }
     }
     puts $file [join [list $name $kind $function [$inst getName] [format %.2f [eco_um [$box xMin]]] \
         [format %.2f [eco_um [$box yMin]]] [join $joined { }]] \t]

@@ -99,24 +99,26 @@ proc eco_nearest_shape {nets point} {
 
 # CHOICE
 # Gates take spares in list order. Each takes the free spare of its kind with the least sum of distances from its
-# pins to what they join: a new net's pins on spares already chosen, or the nearest wire of a tap's nets. A branch
-# loads a net of release 1.3 and its paths, so its length counts eco_tap_weight times, unless the gate list gives
-# another weight. A moved load's pin counts as a pin of its new net.
+# pins to what they join: the nearest pin of a new net on a spare already chosen, or the nearest wire of a tap's
+# nets. A branch
+# loads a net of release 1.3 and its paths, so its length counts eco_tap_weight times and a new wire's once, unless
+# the gate list gives a pin another weight. A moved load's pin counts as a pin of its new net.
 set eco_tap_weight 3
-proc eco_cost {inst pins weight net_points taps skipped} {
+proc eco_cost {inst pins weights net_points taps skipped} {
     set cost 0
     set terms 0
     foreach {pin net} $pins {
         set point [eco_iterm_point [$inst findITerm $pin]]
         if {[string match tap:* $net]} {
+            set weight [expr {[dict exists $weights $pin] ? [dict get $weights $pin] : $::eco_tap_weight}]
             set distance [lindex [eco_nearest_shape [dict get $taps [string range $net 4 end]] $point] 0]
             set cost [expr {$cost + $weight * $distance}]
             incr terms
         } elseif {[dict exists $net_points $net]} {
-            foreach other [dict get $net_points $net] {
-                set cost [expr {$cost + [eco_distance $point $other]}]
-                incr terms
-            }
+            set weight [expr {[dict exists $weights $pin] ? [dict get $weights $pin] : 1}]
+            set nearest [tcl::mathfunc::min {*}[lmap other [dict get $net_points $net] {eco_distance $point $other}]]
+            set cost [expr {$cost + $weight * $nearest}]
+            incr terms
         }
     }
     return [list $cost $terms]
@@ -134,13 +136,10 @@ proc eco_choose {block taps gates moved} {
         dict lappend net_points $new_name [eco_iterm_point [$gate findITerm $pin]]
     }
     foreach gate $gates {
-        lassign $gate name kind function pins weight
-        if {$weight eq ""} {
-            set weight $::eco_tap_weight
-        }
+        lassign $gate name kind function pins weights
         set best ""
         foreach inst [dict get $free $kind] {
-            lassign [eco_cost $inst $pins $weight $net_points $taps $skipped] cost terms
+            lassign [eco_cost $inst $pins $weights $net_points $taps $skipped] cost terms
             if {$terms && ($best eq "" || $cost < [lindex $best 0])} {
                 set best [list $cost $inst]
             }
@@ -172,6 +171,38 @@ proc eco_json {text} {
 proc eco_pin_entry {iterm} {
     set box [$iterm getBBox]
     return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A pin's shapes on the layout: layer and box each, in database units.
+proc eco_pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            switch $orient {
+                R0 { set rect [list $x0 $y0 $x1 $y1] }
+                MX { set rect [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+                R180 { set rect [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] \
+                    [expr {$height - $y0}]] }
+                MY { set rect [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+                default { error "eco: [$inst getName] stands in orientation $orient" }
+            }
+            lassign $rect x0 y0 x1 y1
+            lappend shapes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+                [expr {$y + $y1}]]
+        }
+    }
+    return $shapes
 }
 
 # A gate list's net: the nearest of a tap's nets, or the new net of that name.
@@ -273,7 +304,7 @@ proc eco_apply {block taps gates moved chosen} {
     return [list [dict keys $new_nets] $branch_list $pruned]
 }
 
-# The plan as JSON, with every pin box of the nets that lose a pin.
+# The plan as JSON, with the shapes of every pin of the nets that it names.
 proc eco_write_plan {block plan path} {
     lassign $plan new_nets branches pruned
     set json "\{\n  \"route\": \[[join [lmap net $new_nets {eco_json $net}] {, }]\],\n  \"branches\": \[\n"
@@ -281,31 +312,40 @@ proc eco_write_plan {block plan path} {
     set pins [dict create]
     foreach branch $branches {
         lassign $branch net new targets anchors
-        lappend items [format {    {"net": %s, "pins": [%s], "targets": [%s], "anchors": [%s]}} [eco_json $net] \
+        lappend items [format {    {"net": %s, "pins": [%s], "anchor": [%s, %s], "targets": [%s], "anchors": [%s]}} \
+            [eco_json $net] \
             [join [lmap pin $new {format {[%s, %s]} [eco_json [lindex $pin 0]] [eco_json [lindex $pin 1]]}] {, }] \
+            [eco_json [lindex $anchors 0 0]] [eco_json [lindex $anchors 0 1]] \
             [join [lmap target $targets {format {[%d, %d, %d, %d, %s]} {*}[lrange $target 0 3] \
                 [eco_json [lindex $target 4]]}] {, }] \
             [join [lmap pin $anchors {format {[%s, %s]} [eco_json [lindex $pin 0]] [eco_json [lindex $pin 1]]}] {, }]]
         foreach pin [concat $new $anchors] {
-            dict set pins [lindex $pin 0]/[lindex $pin 1] [lrange $pin 2 5]
+            dict set pins [lindex $pin 0]/[lindex $pin 1] [eco_pin_shapes \
+                [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]]
         }
     }
     append json [join $items ",\n"] "\n  \],\n  \"pruned\": \[\n"
     set items {}
     foreach entry $pruned {
         lassign $entry net inst pin x0 y0 x1 y1
-        lappend items [format {    {"net": %s, "inst": %s, "pin": %s, "box": [%d, %d, %d, %d], "layer": "li1"}} \
-            [eco_json $net] [eco_json $inst] [eco_json $pin] $x0 $y0 $x1 $y1]
-        dict set pins $inst/$pin [list $x0 $y0 $x1 $y1]
+        set first [lindex [eco_pin_shapes [[$block findInst $inst] findITerm $pin]] 0]
+        lappend items [format {    {"net": %s, "inst": %s, "pin": %s, "box": [%d, %d, %d, %d], "layer": %s}} \
+            [eco_json $net] [eco_json $inst] [eco_json $pin] {*}[lrange $first 1 4] [eco_json [lindex $first 0]]]
+        dict set pins $inst/$pin [eco_pin_shapes [[$block findInst $inst] findITerm $pin]]
         foreach iterm [[$block findNet $net] getITerms] {
-            lassign [eco_pin_entry $iterm] name mpin a b c d
-            dict set pins $name/$mpin [list $a $b $c $d]
+            dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [eco_pin_shapes $iterm]
+        }
+    }
+    foreach net [concat $new_nets [lmap branch $branches {lindex $branch 0}]] {
+        foreach iterm [[$block findNet $net] getITerms] {
+            dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [eco_pin_shapes $iterm]
         }
     }
     append json [join $items ",\n"] "\n  \],\n  \"pins\": \{\n"
     set items {}
-    dict for {name box} $pins {
-        lappend items [format {    %s: {"layer": "li1", "boxes": [[%s]]}} [eco_json $name] [join $box {, }]]
+    dict for {name shapes} $pins {
+        lappend items [format {    %s: {"boxes": [%s]}} [eco_json $name] [join [lmap shape $shapes {
+            format {[%s, %d, %d, %d, %d]} [eco_json [lindex $shape 0]] {*}[lrange $shape 1 4]}] {, }]]
     }
     append json [join $items ",\n"] "\n  \}\n\}\n"
     set file [open $path w]

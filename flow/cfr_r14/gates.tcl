@@ -1,6 +1,6 @@
 # GATE LIST
-# One entry a gate: name, spare kind, function, pin and net pairs, and optionally the weight of its branches in the
-# choice of spares (edit.tcl). A net written tap:NAME is an existing net of release 1.3, found by the query of that
+# One entry a gate: name, spare kind, function, pin and net pairs, and optionally the weights of its pins in the
+# choice of spares (edit.tcl), where the read path's gates must stand by read_data. A net written tap:NAME is an existing net of release 1.3, found by the query of that
 # name below; any other net is new and takes the prefix eco_. Stage s sets STATUS bit 7+s. The flags' clock pins
 # stay on their ungated core_clk leaves.
 #
@@ -9,7 +9,21 @@
 # terms that zero a write's or a refused access's read data apply to it unchanged. Synthesis left bit 8's value
 # true (a22o) and bit 9's inverted (o21ai), and the gates follow each. The data pins themselves have under 1 ns of
 # setup slack at the slow corner, which a gate in front of them would use up.
-proc eco_gate_list {block} {
+# Taps with a weak driver whose new loads go through a spare buffer (see the end of eco_gate_list), and the
+# buffer's kind. The status write and read selects stand side by side, and the group beside them has one buf_4, so
+# the read select takes an and2_1 with both inputs on it.
+set eco_buffered_taps {status_write buf_4 status_read and2_1 stage1_drop_lane1 buf_4}
+
+proc eco_gate_list {block taps} {
+    global eco_buffered_taps
+    set weak [dict create]
+    foreach {tap kind} $eco_buffered_taps {
+        set driver [eco_driver [lindex [dict get $taps $tap] 0]]
+        if {$driver eq "NULL" || ![regexp {_[01]$} [eco_master [$driver getInst]]]} {
+            error "eco: $tap is to be buffered, but its driver is no weak cell"
+        }
+        dict set weak tap:$tap 1
+    }
     set gates {}
     set moved {}
     foreach stage {1 2} {
@@ -28,8 +42,6 @@ proc eco_gate_list {block} {
                 [list A tap:status_write B tap:hold_data_$bit Y eco_stage${stage}_clear_n]]
     }
 
-    # The status read select has a weak driver and nine loads, so one spare buffer takes both flags' reads.
-    lappend gates [list status_read buf_4 "copy of the status read select" [list A tap:status_read X eco_status_read]]
     foreach stage {1 2} {
         set bit [expr {7 + $stage}]
         lassign [eco_read_value $block $bit] - pin inverted
@@ -39,21 +51,21 @@ proc eco_gate_list {block} {
             lappend gates \
                 [list stage${stage}_value o21ai_1 "hold input of bit $bit, inverted, low for the flag's term" \
                     [list A1 eco_stage${stage}_read_n A2 tap:hold_select B1 tap:read_keep_$bit \
-                        Y eco_stage${stage}_keep_term_n] 1] \
+                        Y eco_stage${stage}_keep_term_n] {A2 1 B1 1 Y 3}] \
                 [list stage${stage}_term inv_2 "hold input of bit $bit with the flag's term" \
-                    [list A eco_stage${stage}_keep_term_n Y eco_stage${stage}_keep_term] 1] \
+                    [list A eco_stage${stage}_keep_term_n Y eco_stage${stage}_keep_term] {A 3 Y 3}] \
                 [list stage${stage}_read nand2_1 "low when the flag is set and STATUS is read" \
-                    [list A eco_stage${stage}_flag B eco_status_read Y eco_stage${stage}_read_n]]
+                    [list A eco_stage${stage}_flag B tap:status_read Y eco_stage${stage}_read_n] {Y 3}]
             set moved_pin B1
             set moved_tap tap:read_keep_$bit
             set moved_net eco_stage${stage}_keep_term
         } else {
             lappend gates \
                 [list stage${stage}_value inv_2 "read value of bit $bit with the flag's term" \
-                    [list A eco_stage${stage}_read_n Y eco_stage${stage}_value] 1] \
+                    [list A eco_stage${stage}_read_n Y eco_stage${stage}_value] {Y 3}] \
                 [list stage${stage}_read a21oi_1 "read value of bit $bit with the flag's term, inverted" \
-                    [list A1 eco_stage${stage}_flag A2 eco_status_read B1 tap:read_value_$bit \
-                        Y eco_stage${stage}_read_n] 1]
+                    [list A1 eco_stage${stage}_flag A2 tap:status_read B1 tap:read_value_$bit \
+                        Y eco_stage${stage}_read_n] {B1 3 Y 4}]
             set moved_pin $pin
             set moved_tap tap:read_value_$bit
             set moved_net eco_stage${stage}_value
@@ -61,7 +73,31 @@ proc eco_gate_list {block} {
         # An input of read_data bit 7+s's gate leaves its old net for the new one.
         lappend moved [list read_data_$bit $moved_pin $moved_tap $moved_net]
     }
-    return [list $gates $moved]
+    # A tap whose driver is a weak cell takes its new loads through one spare buffer beside its wire, which alone
+    # loads it. Stage 1 lane 1's drop line (buf_1 over 240 um) and the status write and read selects (nor2_1 with
+    # six and nine loads) were over their slew or load limits with their new loads hung on directly.
+    set buffered {}
+    foreach gate $gates {
+        foreach {pin net} [lindex $gate 3] {
+            if {[string match tap:* $net] && [dict exists $weak $net] && $net ni $buffered} {
+                lappend buffered $net
+            }
+        }
+    }
+    set copies [lmap net $buffered {
+        set name [string range $net 4 end]
+        set kind [dict get $eco_buffered_taps $name]
+        set pins [expr {$kind eq "and2_1" ? [list A $net B $net X eco_${name}_copy] : [list A $net X eco_${name}_copy]}]
+        list ${name}_copy $kind "copy of $name for the new loads" $pins
+    }]
+    set gates [lmap gate $gates {
+        lassign $gate name kind function pins weight
+        set pins [lmap {pin net} $pins {
+            list $pin [expr {$net in $buffered ? "eco_[string range $net 4 end]_copy" : $net}]
+        }]
+        list $name $kind $function [concat {*}$pins] {*}[expr {$weight eq "" ? {} : [list $weight]}]
+    }]
+    return [list [concat $copies $gates] $moved]
 }
 
 # NETLIST QUERIES

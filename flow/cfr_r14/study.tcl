@@ -83,7 +83,7 @@ dict for {tap nets} $taps {
 }
 
 # CHANGE
-lassign [eco_gate_list $block] eco_gates eco_moved_loads
+lassign [eco_gate_list $block $taps] eco_gates eco_moved_loads
 set chosen [eco_choose $block $taps $eco_gates $eco_moved_loads]
 set plan [eco_apply $block $taps $eco_gates $eco_moved_loads $chosen]
 lassign $plan new_nets branches pruned
