@@ -87,7 +87,7 @@ R14_HELD_LAYERS = via3 met4 via4 met5
 R14_MASKS = $(BUILD)/cfr_r14/masks.tsv
 
 $(R14_MASKS): $(R14_DIR)/final.gds $(R13_DIR)/final.gds scripts/mask_list.py
-	$(PYTHON) scripts/mask_list.py $(R13_DIR)/final.gds $< --held $(R14_HELD_LAYERS) --out $@
+	$(PYTHON) scripts/mask_list.py --a $(R13_DIR)/final.gds --b $< --held $(R14_HELD_LAYERS) --out $@
 
 .PHONY: r14-masks
 r14-masks: $(R14_MASKS)
@@ -100,7 +100,8 @@ R14_FINAL_FILES = $(addprefix $(R14_DIR)/,final.odb final.def final.v final_slow
 R14_VIEWS = $(MAKE) --no-print-directory VIEWS_ONLY=1 BUILD_DIR=$(R14_DIR) NETLIST=$(R14_NETLIST) \
     CHECK_DIR=$(BUILD)/cfr_r14/checks HANDOFF_CHECK_FLAGS=--supply-labels
 
-.PHONY: r14-handoff r14-handoff-report r14-checks r14-check-floorplan r14-compare-lef r14-check-spares
+.PHONY: r14-handoff r14-handoff-report r14-checks r14-check-floorplan r14-compare-lef r14-check-spares \
+    r14-check-trunk
 $(R14_HANDOFF)/cfr.lef: $(R14_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)
 	$(R14_VIEWS) $@
 
@@ -121,8 +122,13 @@ r14-check-spares: $(R14_DIR)/final.def $(R14_DIR)/gates.tsv $(R13_DIR)/final.def
 	    --plan $(R13_DIR)/spares.txt --gates $(R14_DIR)/gates.tsv $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --out $(BUILD)/cfr_r14/spares.tsv
 
+# The trunk against release 1.3's plan: the change touches no clock wire.
+r14-check-trunk: $(R14_DIR)/final.def $(R13_DIR)/clock_trunk.txt scripts/check_trunk.py $(OWN_PENDING)
+	$(PYTHON) scripts/check_trunk.py --def $(R14_DIR)/final.def --trunk $(R13_DIR)/clock_trunk.txt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --listed $(OWN_PENDING) --listed-prefix r14-trunk:
+
 r14-check-floorplan: $(R14_DIR)/final.def $(R14_DIR)/scan_chains.txt $(R13_DIR)/spares.txt scripts/check_floorplan.py \
-        r14-check-spares
+        r14-check-trunk r14-check-spares
 	$(PYTHON) scripts/check_floorplan.py --def $(R14_DIR)/final.def --util-def $(R13_DIR)/gplace.def \
 	    --chains $(R14_DIR)/scan_chains.txt $(addprefix --lef ,$(LAYOUT_LEFS)) --settings flow/cfr/settings.tcl \
 	    --spares $(R13_DIR)/spares.txt
@@ -175,3 +181,12 @@ r14-clock-compare: scripts/clock_compare.py
 	$(PYTHON) scripts/clock_compare.py --start $(BUILD)/cfr_r13/clock --changed $(BUILD)/cfr_r14/clock \
 	    --runs $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(corner)_$(mode))) \
 	    --tolerance $(R14_CLOCK_TOLERANCE) --out $(BUILD)/cfr_r14/clock/compare.tsv
+
+# PICTURE
+# The change's window on the layout: release 1.4's met1 to met3 in grey, the added shapes by layer, the spares used.
+$(BUILD)/cfr_r14/eco.png: $(R14_DIR)/final.gds $(R13_DIR)/final.gds $(R14_DIR)/gates.tsv scripts/eco_picture.py
+	$(KLAYOUT) -zz -rd start=$(R13_DIR)/final.gds -rd changed=$< -rd gates=$(R14_DIR)/gates.tsv -rd png=$@ \
+	    -r scripts/eco_picture.py
+
+.PHONY: r14-picture
+r14-picture: $(BUILD)/cfr_r14/eco.png
