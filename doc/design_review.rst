@@ -8,7 +8,9 @@ second review of the plan later added four cases (R2-1 to R2-4), and a review of
 way (DR-12 to DR-14), and a review of release 1.0's records and sign-off reports added R4-1 to R4-3. The plan of
 release 1.2 (a second layout with a planned clock distribution, and power recovery) added DR-15 to DR-18, and a
 review of release 1.1 added R5-1 to R5-3. The plan of release 1.3 (spare cells for metal-only changes) added DR-19
-to DR-23, and a review of release 1.2 added R6-1 and R6-2. Bench runs are named by their plusarg; the testbench and
+to DR-23, and a review of release 1.2 added R6-1 and R6-2. The plan of release 1.4 (peak-drop status bits as a
+metal-only change on release 1.3's spare cells) added DR-24 to DR-27, and a review of release 1.3 added R7-1 and
+R7-2. Bench runs are named by their plusarg; the testbench and
 its runs are described in the verification notes.
 
 .. list-table::
@@ -349,3 +351,53 @@ its runs are described in the verification notes.
      - The clock picture draws the trunk, the tree above the leaves, the gate branches, the leaf nets and ``reg_clk``
        in their own colours, with buffers and gates marked, for releases 1.2 and 1.3.
      - ``make r12-clock-picture`` and ``make r13-clock-picture`` (``doc/clock_r12.png``, ``doc/clock_r13.png``)
+   * - DR-24
+     - high
+     - The plan routed every tapped net again and held via3, met4, via4 and met5. ``hold_data`` bits 8 and 9 are also
+       the pulse tables' write data on met4, and the drop lines run 0.5 to 1.2 mm on met3 and met4, so routing them
+       again whole would rewrite their met4 shapes and change the counters' paths.
+     - A tapped net keeps its wires and only its branch is routed, to a stretch of the net's own met2 or met3 wire,
+       and spliced in; a net that loses a load loses only that branch. Every other wire is held as special wiring in
+       a scratch design while the router runs.
+     - ``cfr_r14`` sign-off (frozen, with via3, met4, via4 and met5 held; nets rerouted at most 46),
+       ``make r14-masks`` (runs 023 and 024)
+   * - DR-25
+     - high
+     - The +0.30 ns goal binds the change, but release 1.3 placed its spares by the reach at sign-off's 0 ns limit
+       (register file 224 um; 100 um at the goal), and two or three gates on a drop line can fall below the goal.
+     - The exact gate list was timed first on release 1.3's routed layout and extracted wires, from the real taps to
+       each flag (``make r14-study``). The flags in the register file keep +1.63 and +1.70 ns and every tapped path
+       at least +0.53 ns, so the per-lane form was not needed. Three weak taps take their new loads through a spare
+       buffer, which the first routed trial showed necessary.
+     - run 021 (study), the ``cfr_r14`` sign-off's slack and goals (run 024)
+   * - DR-26
+     - medium
+     - A flag ORed into ``read_data``'s data pin after the write's zeroing would return 0x100 on a write of 0x100 to
+       ``STATUS`` while the flag is set.
+     - The read terms join the same gate inputs as bits 6 and 7, before the terms that zero a write's or a refused
+       access's read data; the bench checks that every write returns zero.
+     - ``+test=pool,drop_status`` (writes while the flags are set), sign-off's ``equiv`` and ``rtl`` on ``read_data``
+       (runs 022 and 024)
+   * - DR-27
+     - low
+     - With scan enable tied low, the flags would take their data pin in shift, which depends on ``hold_data``
+       shifting on ``reg_clk``: a crossing in shift that release 1.3 did not have.
+     - Each flag's scan enable goes to ``scan_en`` and its scan input to its own Q, in metal, with no chain change.
+     - ``cfr_r14`` sign-off (crossings in both modes), the scan shift simulation (run 024)
+   * - R7-1
+     - medium
+     - Release 1.3's register skew is 0.776 ns against release 1.2's 0.306 ns, and its worst setup path carries
+       -1.325 ns of clock skew.
+     - Diagnosis only: the tree did not change between the tree stage and routing, and 14 tree nets in the channel
+       between the south row's lane-0 pulse tables, which the capture bus and the tables' address pins share, extract
+       at 1.14 times their estimate. The 1,586 registers below them took 0.443 ns from routing against 0.214 ns for
+       the rest, and the ECO round's leaf split added the rest. The fix belongs to the next base-layer layout; release
+       1.3's layout is not changed, and the metal-only change touches no clock wire.
+     - ``make r13-skew-paths`` (run 020)
+   * - R7-2
+     - low
+     - The specification of release 1.3 said a metal-only change is signed off against sign-off's own setup limit,
+       but the locked +0.30 ns goal binds it.
+     - The specification now gives the reach at the goal beside the reach at sign-off's limit (register file 100 um,
+       allocation 133 um with ``nand2_1``), and release 1.4 is timed against the goal.
+     - specification, Release 1.3 (Reach) and Release 1.4

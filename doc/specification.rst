@@ -775,8 +775,10 @@ the layout's own extraction, and the spare drives 22 fF.
 
 An area's reach is the largest distance whose fix fits in the 5th percentile of its cells' worst setup slack on
 release 1.2's layout, less 0.028 ns, the most that sign-off reads below the flow (95th percentile over the register
-data pins). A fix is thus held to sign-off's setup limit. Against release 1.3's goal of +0.30 ns the reaches fall
-to 60 to 88 um and the generator sum logic has none (run 017). Distances count along x plus y, as wires run.
+data pins). The spare groups were placed by the reach at sign-off's own setup limit of 0 ns. A metal-only change is
+held to the locked goal of +0.30 ns, however, as every layout is, and at that goal the reaches fall to 60 to 133
+um and the generator sum logic has none (run 017, both columns below). A change on these spares is therefore timed
+on the routed layout before it is made (Release 1.4). Distances count along x plus y, as wires run.
 
 .. list-table::
    :header-rows: 1
@@ -784,39 +786,48 @@ to 60 to 88 um and the generator sum logic has none (run 017). Distances count a
    * - area
      - cells
      - 5th percentile of slack (ns)
-     - reach (um)
+     - reach at sign-off's limit (um)
+     - reach at the +0.30 ns goal (um)
    * - south band
      - 4,450
      - 0.962
      - 194
+     - 76
    * - north band
      - 5,468
      - 0.996
      - 209
+     - 88
    * - channels (between macros and at the row ends)
      - 3,071
      - 0.994
      - 208
+     - 87
    * - side gaps
      - 757
      - 0.990
      - 206
+     - 86
    * - centre
      - 83,011
      - 0.915
      - 173
+     - 60
    * - one-cycle allocation logic of each stage and lane
      - 531
      - 1.126
      - 266 with ``nand2_1``
+     - 133 with ``nand2_1``
    * - generator busy-to-sum logic
      - 1,878
      - 0.569
      - 71 with ``nand2_2``, 43 with ``nand2_1``
+     - none
    * - register file
      - 2,602
      - 1.031
      - 224 with ``nand2_1``
+     - 100 with ``nand2_1``
 
 The named logic is each set of registers (``u_allocator``, ``u_sum``, ``u_registers.u_file``) with the
 combinational cells of its one-cycle fan-in. The allocation logic and the register file reach further than the
@@ -928,3 +939,147 @@ the check prints it without failing. Release 1.2's figures and run 019's are in 
    * - power on the workload and setup slack
      - at most 300 mW with at least +0.30 ns (306.1 and +0.377; 310.2, listed, and +0.427)
      - sign-off goals of ``cfr_r13``
+
+Release 1.4 peak-drop status bits
+---------------------------------
+
+Release 1.4 adds ``STAGE1_DROP`` and ``STAGE2_DROP`` to ``STATUS`` (bits 8 and 9, interface notes) in the metal and
+via layers alone, on release 1.3's routed layout and its spare cells. No base-layer cell is added, removed, moved or
+resized. Release 1.3 stays as it is and still builds and signs off as ``cfr_r13``. The RTL, model and testbench
+changes are patches in ``eco/r14/``, applied after release 1.1's to a copy in ``build/r14/src``, and the copy is
+synthesized with the same script for the equivalence checks and for the IHP reference (``cfr_ihp_r14``). The change
+runs in ``build/cfr_r14`` (``flow/r14.mk``, ``flow/cfr_r14/``) and never writes over release 1.3's database, DEF or
+GDS. Sign-off is ``signoff/cfr_r14.toml``.
+
+Function
+~~~~~~~~
+
+Each stage has one sticky flag in the register file. It is set at every edge at which either lane's drop line of
+the stage is high, which is exactly when the lane's drop counter counts or meets 0xFFFF, and it is cleared by a
+write to ``STATUS`` with its bit at one, or by the core reset. A drop at the edge of a clear wins. ``read_data``
+takes the flag as it takes bits 6 and 7, so a read at the edge of a drop returns the old value, and a write or a
+refused access returns zero.
+
+Where the flags stand
+~~~~~~~~~~~~~~~~~~~~~
+
+A flag can stand in the register file, where the drop lines reach their counters, or one for each lane beside its
+allocator, where the drop line starts. ``make r14-study`` (``flow/cfr_r14/study.tcl``) timed the exact gate list on
+release 1.3's routed layout at the slow corner, with its extracted wires and the functional SDC's derates, before
+anything was wired (run 021). New wires were estimated from the distance between the pins they join at 0.207 fF and
+0.9 ohm a micron, and a tapped net kept its extracted load plus its branch. The flags in the register file meet the
++0.30 ns goal with room (+1.63 and +1.70 ns), so they stay there and the RTL patch has one flag a stage in
+``cfr_register_file``. Every path through a tapped net keeps at least +0.53 ns, and the design's worst path stays at
+its +0.488 ns.
+
+The drop lines at the counters have more slack than the register file's worst cells (0.894 to 2.381 ns against
+0.742 ns), but stage 1's lane 1 line is a ``buf_1`` driving 240 um. Hung directly on it, the new gate's 90 um branch
+took that counter's path from +0.894 to +0.297 ns and over the slew limit, so it and the two ``nor2_1`` decodes of
+status write and status read take their new loads through one spare buffer each. The read terms cannot go in front
+of ``read_data``'s data pins, which have under 1 ns of slack: they join the value input of bit 8's gate and the hold
+input of bit 9's gate, as bits 6 and 7 do, so the terms that zero a write's or a refused access's read data apply to
+them unchanged.
+
+Gate list
+~~~~~~~~~
+
+The gate list is ``flow/cfr_r14/gates.tcl``, and ``make r14-edit`` writes it as built to
+``build/cfr_r14/pnr/gates.tsv`` with each spare and the nets of all its pins. Stage s sets bit 7+s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - kind
+     - function
+   * - status write copy
+     - ``buf_4``
+     - copy of the status write decode for the clear terms
+   * - status read copy
+     - ``and2_1``, both inputs on the select
+     - copy of the status read select for the read terms
+   * - stage 1 lane 1 copy
+     - ``buf_4``
+     - copy of stage 1's lane 1 drop line for the flag's gate
+   * - none (each stage)
+     - ``nor2_1``
+     - low when either lane drops
+   * - set
+     - ``nand2_1``
+     - the flag's next value: a drop, or the held flag
+   * - flag
+     - ``sdfrtp_1``
+     - the sticky bit
+   * - keep
+     - ``nand2_1``
+     - low while the flag is held
+   * - clear
+     - ``nand2_1``
+     - low while a status write carries a one in the flag's bit (``hold_data`` 8 or 9)
+   * - stage 1 read and value
+     - ``a21oi_1``, ``inv_2``
+     - bit 8's value with the flag ANDed with the read select, into the value input of bit 8's ``a22o``
+   * - stage 2 read, value and term
+     - ``nand2_1``, ``o21ai_1``, ``inv_2``
+     - bit 9's hold input of its ``o21ai``, pulled low for the flag's term only while ``read_data`` loads
+
+The taps are found by query from release 1.3's netlist: each drop line where it enters its counter's clock gate
+enable and back through its buffers to the allocator, the status write decode (the net that both regrowth flags'
+clear terms share), the status read select (the term each regrowth flag is ANDed with), ``hold_data`` 8 and 9 and
+their buffered copies, ``read_data`` bit 8's value input and bit 9's hold input, the core reset copies on the
+register file's flops and the ``scan_en`` copies. Each gate takes the free spare of its kind with the least sum of
+distances from its pins to what they join, a branch of an existing net counting three times. A tap that the query
+cannot find, or finds twice, stops the stage.
+
+A flag's clock pin stays on its ungated ``core_clk`` leaf. Its reset pin moves from its tie cell to the register
+file's core reset, its data pin to the set gate, its scan enable to ``scan_en`` and its scan input to its own Q, so
+that it holds through shift and takes nothing from the ``reg_clk`` holding registers, which shift in chain 8. The
+flags stay out of the scan chains, and the chains, their order and the scan shift simulation are release 1.3's.
+A flag that scan cannot reach or observe is listed as a known gap of the change.
+
+Wiring
+~~~~~~
+
+A new net is routed whole. A tapped net keeps its release 1.3 wires, and only its branch is routed, from the spare's
+pin to a stretch of the net's own met2 or met3 wire that reaches one of its old pins below met4, and spliced into
+its wiring. A branch that ended on a long met3 run joined to the pins only by met4 put that run onto the new gate
+before met4 is made, and broke the antenna rule. A net that loses a load (a tie net, an input net of a ``read_data``
+gate) loses only that branch. ``scripts/eco_def.py`` writes a scratch design in which every other net's wiring is
+held as special wiring, the router wires the new nets and branches on met1 to met3 with antenna bridges in metal
+and no diode, and the new wiring is spliced into the edited DEF. Global routing stops on overflow. The splice fails
+if a held net changed or any net outside the plan differs, and release 1.3's final stage then checks the router's
+rules, antennas and wiring and times the result.
+
+Masks
+~~~~~
+
+``make r14-masks`` compares the two GDS files layer by layer (``scripts/mask_list.py``). The change touches mcon,
+met1, via, met2, via2 and met3. via3, met4, via4 and met5 are held and must not differ, and every base layer stays.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - held by
+   * - cells added, removed, moved
+     - 0
+     - sign-off's frozen check and goals
+   * - nets rerouted
+     - at most the change's 46 touched nets
+     - sign-off's goals
+   * - masks that differ
+     - none of via3, met4, via4 and met5
+     - sign-off's frozen check, ``make r14-masks``
+   * - spares
+     - the used ones are the gate list's, every other one as release 1.3 left it
+     - ``make r14-check-spares``
+   * - clock
+     - release 1.3's tree, with latency moved by at most 0.010 ns, and release 1.3's targets
+     - ``make r14-clock``
+   * - setup slack and power
+     - at least +0.30 ns and at most 300 mW
+     - sign-off goals of ``cfr_r14``

@@ -47,13 +47,11 @@ proc study_through {net} {
 # TAPS AND THEIR SLACK
 set taps [eco_taps $block]
 set rows {}
+# A tap of several nets (a drop line's buffered stretches, a register's copies) is shown by its first net.
 dict for {tap nets} $taps {
-    if {[llength $nets] == 1} {
-        set net [lindex $nets 0]
-        lappend rows [list $tap [$net getName] [llength [$net getITerms]] [study_through $net]]
-    } else {
-        lappend rows [list $tap "[llength $nets] nets" - -]
-    }
+    set net [lindex $nets 0]
+    set more [expr {[llength $nets] > 1 ? " and [expr {[llength $nets] - 1}] more" : ""}]
+    lappend rows [list $tap "[$net getName]$more" [llength [$net getITerms]] [study_through $net]]
 }
 
 # Every tapped net's driver keeps its reduced load; its pins' delays are read before the change. The timer gives them
