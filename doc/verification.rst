@@ -206,6 +206,39 @@ Each fault failed the ``status_bits`` case in Verilator, and the first two in th
 With ``status_bits`` added, the twelve runs take 13 to 17 s together in Verilator (sign-off's bench check, 20 to 24 s
 with the build).
 
+Peak-drop status bits (release 1.4)
+-----------------------------------
+
+Release 1.4 adds the ``drop_status`` case for ``STAGE1_DROP`` and ``STAGE2_DROP`` (``STATUS`` bits 8 and 9), played in
+the run of ``pool`` (``+test=pool,drop_status``), since sign-off allows twelve runs. Its model and cases come from
+release 1.4's patches (``eco/r14/model.patch``, ``eco/r14/bench.patch``); the locked bench, model and release 1.1
+patches are unchanged. The case runs 171,000 cycles with 622 accesses and 12 resets:
+
+- drops in each stage on lane 0, on lane 1 and on both lanes at one edge, with ``STATUS`` cleared first, read after
+  three allocations (zero) and after the drop (set), and the drop counters read;
+- peaks with both stages disabled, which set nothing;
+- for each stage a read at the setting edge (the old value), and a clear at the setting edge with the flag clear and
+  with it set before (the bit stays set);
+- bits 2 to 7 set and cleared while bits 8 and 9 are set and cleared the other way, and the reverse;
+- writes while the flags are set (``STATUS`` with zero and with single clear bits, ``CTRL`` with bits 8 and 9 set)
+  and a ``STATUS`` read that carries write data 0x300; every write must return ``reg_rdata`` zero, which the bench now
+  checks directly on every write of every run (DR-26);
+- the core reset in mid-traffic with an access in the first cycle after it (flags and drop counters read zero), the
+  register reset alone while stage 2 keeps dropping (bit 8 still set at the first access), and both together;
+- all four drop counters driven to 0xFFFF, then one more drop into a stopped counter of each stage.
+
+The generator fails unless every drop is in its plan and the model counts the collisions that the case is made for
+(two reads, four clears and two drops at 0xFFFF). On release 1.1's RTL, whose bits 8 and 9 stay zero, five of the
+twelve runs fail and ``drop_status`` alone gives 27 mismatches.
+
+``make r14-mutants`` applies 18 faults of the RTL change, one at a time, to a copy of the patched RTL
+(``eco/r14/mutants.toml``, ``scripts/r14_mutants.py``) and runs the bench on each: stuck flags, a lost clear, a clear
+by the wrong data bit, by any register write or by a read, a clear winning over a drop, lost resets, the lanes joined
+by AND, a single lane, the wrong stage, a set on allocation, a set only while the counter counts, bits 8 and 9
+swapped, a read returning the new value and flags reaching ``read_data`` on a write. All 18 are caught. The runner
+fails on a fault whose text is not found once in the patched file, on a line of the patch that no fault changes, on a
+failing bench without faults and on a survivor; each was seen once. It runs in CI.
+
 Mutants and coverage
 --------------------
 
@@ -305,3 +338,23 @@ row prefixes ``r13-trunk:``, ``r13-clock:`` and ``spare:``, and adds these:
 - ``scripts/spare_reach.py`` derives the reach table from the timing of release 1.2's layout. It stopped on a floor
   table with a macro missing and on a cell placed inside a macro.
 - The clock targets hold every clock tree pin to 0.30 ns for release 1.3; the first release 1.3 layouts failed it.
+
+Release 1.4 runs the same checks on its layout (``make r14-checks``, ``make r14-handoff``, ``make r14-compare-lef``,
+``make r14-check-floorplan`` with the trunk under the row prefix ``r14-trunk:``, ``make r14-clock`` under
+``r14-clock:``), and adds these:
+
+- ``scripts/check_spare_use.py`` holds the change to its gate list: every spare of release 1.3 in place, the used
+  spares exactly those the gate list names with their pins on its nets, every other spare connected as in release
+  1.3, tie nets with their drivers and spare loads only, and a table of the spares left by kind and area. It failed
+  on a used spare missing from the gate list, a spare moved by one site, an unused spare's input taken off its tie
+  net, a gate list naming a wrong net, and one broken layout that showed thirteen more faults at once.
+- ``scripts/mask_list.py`` compares the GDS of releases 1.3 and 1.4 layer by layer and fails when a held layer
+  differs. On two copies of release 1.3's GDS with one met3 box added it listed met3 alone, and with a met4 box it
+  failed.
+- ``scripts/clock_compare.py`` sets release 1.4's clock figures beside release 1.3's and fails when the tree's cells
+  or sinks differ or a latency, skew, slew or offset moves by more than 0.010 ns. Given release 1.2's figures
+  against release 1.3's it failed twelve items.
+- ``scripts/eco_def.py`` stops when a held net's wiring changed in the router's output, a net outside the plan
+  differs after the splice, a pruned net falls apart or still touches its removed pin, or the router left a
+  violation anywhere but at a branch's end on its own net. Each of these was seen on a broken input, and the wiring
+  chain's own trials are in run 023.

@@ -59,3 +59,18 @@ cfr_r13,setup_slack_ns,0.42684
 cfr_r13,synth_cells,89073
 cfr_r13,timed_endpoints,96724
 cfr_r13,wire_length_um,4.76056e+06
+cfr_r14,bench_latency_cycles,584
+cfr_r14,bench_samples_per_cycle,2
+cfr_r14,cell_area_um2,1.27032e+06
+cfr_r14,core_area_um2,4.61053e+06
+cfr_r14,die_area_um2,4.65861e+06
+cfr_r14,excepted_endpoints,11684
+cfr_r14,exceptions,18
+cfr_r14,hold_slack_ns,0.117051
+cfr_r14,max_delays_ns,87.9018
+cfr_r14,period_ns,9.3006
+cfr_r14,power_mw,310.19
+cfr_r14,setup_slack_ns,0.42684
+cfr_r14,synth_cells,89198
+cfr_r14,timed_endpoints,96736
+cfr_r14,wire_length_um,4.76295e+06
