@@ -132,6 +132,27 @@ splicing the result back. It must also stop on any global-route overflow that ``
 The figures are in the run record "012: release 1.1 as an ECO on release 1.0", sections What changed and What
 failed or went unchecked.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout with the peak-drop status bits wired on its spare cells, in the metal and via
+layers alone. ``make r14-handoff`` builds the views into ``build/cfr_r14/handoff/`` and checks them with the
+supply labels, ``make r14-handoff-report`` prints their figures, and ``make r14-compare-lef`` holds its LEF to
+release 1.3's. Read from the views of the layout that run 024 signed off:
+
+- The LEF equals release 1.3's, obstructions and antenna figures included. The outline, pins, supply straps, feed
+  points, labels, SDC and chain file are release 1.3's.
+- The netlists connect 18 spare cells as the change's gate list gives (``build/cfr_r14/pnr/gates.tsv``); the two new
+  flags stay out of the scan chains.
+- The timing views move by at most 0.001 ns: mean register latency 5.441 / 2.991 / 1.982 ns for ``core_clk`` at the
+  slow, typical and fast corners (release 1.3: 5.440 / 2.990 / 1.981) and 2.113 / 1.171 / 0.779 ns for ``reg_clk``
+  (the same), and every port group's budget and slack within 0.001 ns of release 1.3's. A chip tree balanced to
+  release 1.3 needs no change.
+- The GDS differs from release 1.3's on mcon, met1, via, met2, via2 and met3 only (``make r14-masks``), so a chip
+  that has release 1.3's base layers takes release 1.4 as a metal change on those six masks.
+
+The block draws 310.2 mW on the workload, as release 1.3 (run 024).
+
 Release 1.3
 -----------
 

@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds two sticky bits to ``STATUS``: bit 8 ``STAGE1_DROP`` and bit 9 ``STAGE2_DROP``, set whenever either
+lane's drop counter of the stage counts a peak dropped for lack of a free generator, so that software learns from
+one read whether a stage dropped a peak (interface notes). The change is made in the metal and via layers alone, on
+release 1.3's routed layout and its spare cells: no base-layer cell is added, removed, moved or resized, and only
+mcon, met1, via, met2, via2 and met3 change. Release 1.3 still builds and signs off from its own scripts, byte for
+byte. The block replaces release 1.3 at the chip with the same abstract and base layers; its timing views and
+netlists are new (integration notes).
+
+What changed:
+
+- 18 of release 1.3's 2,925 logic spares are connected: two ``sdfrtp_1`` as the flags, on their ungated
+  ``core_clk`` leaves, with reset on the core reset, scan enable on ``scan_en`` and scan input on their own Q; 13
+  gates of the set, clear and read logic; and three buffers that isolate weak taps (specification, Release 1.4).
+  All stand in the centre groups beside the register file. 2,907 logic spares remain.
+- 46 nets are touched: 18 new nets wired whole, 15 tapped nets that keep their release 1.3 wires and gain a branch
+  on met1 to met3, and 13 nets that lose a spare pin or an input and lose only that branch. Every other wire is
+  held exactly.
+- The timing of the gate list was studied on release 1.3's layout before it was wired (run 021): the flags stand in
+  the register file with +1.5 to +1.6 ns at sign-off, and the design's worst path stays release 1.3's.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off runs 024 and 019)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup slack, func, ss
+     - +0.427 ns
+     - +0.427 ns (the same path)
+   * - hold slack, func, ff
+     - +0.117 ns
+     - +0.117 ns
+   * - setup slack of the flags' data pins, ss
+     - (spares)
+     - +1.598 and +1.485 ns
+   * - setup slack of read_data bits 8 and 9, ss
+     - +1.143 and +0.987 ns
+     - +0.587 and +0.974 ns
+   * - setup slack of stage 1 lane 1's drop counter (bit 0), ss
+     - +1.008 ns
+     - +0.733 ns
+   * - power on the workload, tt
+     - 310.2 mW
+     - 310.2 mW (listed)
+   * - IR drop, VPWR
+     - 0.43%
+     - 0.43%
+   * - cells added, removed, moved
+     - 
+     - 0, 0, 0 (sign-off's frozen check)
+   * - nets rerouted
+     - 
+     - 46 (at most 46)
+
+What stays open:
+
+- Power: 310.2 mW against 300 mW, as release 1.3 (``signoff/pending``).
+- The clock of release 1.3, unchanged: 15 levels, 6.18 ns insertion, 0.776 ns register skew, gated branches up to
+  0.33 ns, 0.82 ns derated offset, 0.472 ns at the slowest tree pin and 41.8 mW of clock power (listed under
+  ``r14-clock``). Run 020 traced the skew to the tree nets in the channel between the south row's lane-0 pulse tables
+  and to the ECO round's leaf split; the fix needs a new base-layer layout.
+- The trunk's port leg on met3 against its direction (``r14-trunk``), as release 1.3.
+- The flags are outside the scan chains: scan can neither set nor observe them, and a test program reaches them only
+  through the register port.
+- The timing study estimated new wires from pin distances; the wired layout's own extraction and sign-off's agree
+  with it in direction but not to the picosecond (runs 021 and 024).
+
 Release 1.3
 -----------
 

@@ -234,3 +234,47 @@ that decided something stands beside this table.
      - 105,587
      - 1.27
      - :doc:`019-release-1-3`
+   * - 020
+     - 9176e5f (reads run 019's layout)
+     - release 1.3's register skew: per-sink arrivals at the clock tree stage and routed, slow corner without derates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 105,587
+     -
+     - :doc:`020-register-skew`
+   * - 021
+     - working tree after 6542959
+     - release 1.4 timing study on release 1.3's routed layout (its extraction and the functional SDC)
+     - +0.488 before and after; flags +1.63 and +1.70 (study)
+     - 0.0
+     -
+     -
+     -
+     - 105,587
+     -
+     - :doc:`021-drop-timing-study`
+   * - 022
+     - b731985
+     - sign-off's equiv and rtl on the first routed layout of release 1.4
+     -
+     -
+     -
+     -
+     -
+     - 105,587
+     -
+     - :doc:`022-first-equivalence`
+   * - 023
+     - working tree after 6542959 to b731985
+     - release 1.4 wiring trials on release 1.3's database, through release 1.3's final stage
+     - +0.416 (flow, final)
+     - 0.0
+     - +0.107 (flow, ff)
+     - 0 (routing stops on overflow)
+     - 0
+     - 105,587
+     -
+     - :doc:`023-metal-only-change`
