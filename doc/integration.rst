@@ -149,7 +149,8 @@ release 1.3's. Read from the views of the layout that run 024 signed off:
   (the same), and every port group's budget and slack within 0.001 ns of release 1.3's. A chip tree balanced to
   release 1.3 needs no change.
 - The GDS differs from release 1.3's on mcon, met1, via, met2, via2 and met3 only (``make r14-masks``), so a chip
-  that has release 1.3's base layers takes release 1.4 as a metal change on those six masks.
+  that has release 1.3's base layers takes release 1.4 as a metal change on those six masks. The hand-off holds
+  the mask list (``cfr_masks.tsv``) and the change's gate list with each spare used (``cfr_gates.tsv``).
 
 The block draws 310.2 mW on the workload, as release 1.3 (run 024).
 

@@ -105,7 +105,14 @@ R14_VIEWS = $(MAKE) --no-print-directory VIEWS_ONLY=1 BUILD_DIR=$(R14_DIR) NETLI
 $(R14_HANDOFF)/cfr.lef: $(R14_DIR)/final.odb flow/cfr/handoff.tcl $(FLOW_LIB)
 	$(R14_VIEWS) $@
 
-r14-handoff: $(R14_FINAL_FILES)
+# The hand-off of a metal-only change adds its mask list and its gate list with each spare used.
+$(R14_HANDOFF)/cfr_masks.tsv: $(R14_MASKS)
+	mkdir -p $(@D) && cp $< $@
+
+$(R14_HANDOFF)/cfr_gates.tsv: $(R14_DIR)/gates.tsv
+	mkdir -p $(@D) && cp $< $@
+
+r14-handoff: $(R14_FINAL_FILES) $(R14_HANDOFF)/cfr_masks.tsv $(R14_HANDOFF)/cfr_gates.tsv
 	$(R14_VIEWS) handoff
 
 r14-handoff-report: $(R14_FINAL_FILES)
