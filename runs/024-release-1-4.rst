@@ -3,8 +3,8 @@
 
 Release 1.4 adds ``STAGE1_DROP`` and ``STAGE2_DROP`` to ``STATUS`` in the metal and via layers alone, on release
 1.3's routed layout. This run is sign-off's record run of the change (``signoff run signoff/cfr_r14.toml --record``
-on the build of commit 2ca623c, 21 min), the reference's checks, the own checks of the layout, and the clean
-checkout's ``make signoff`` and CI given at the end.
+on the build of commit 2ca623c, 21 min), the reference's checks, the own checks of the layout, a clean checkout's CI
+and a clean checkout's ``make signoff`` of the release commit 6a1fdb0, given at the end.
 
 .. image:: ../doc/eco_r14.png
    :width: 700
@@ -151,3 +151,38 @@ What failed or went unchecked
 - The timing study's wire estimate was not compared net by net with the extraction; sign-off's figures are above.
 - The mutants of sign-off draw over the whole RTL and did not land on the new lines in this run; the project's own
   18 faults cover them.
+
+Clean checkout
+--------------
+
+CI: a clean clone of 0ad65e1 ran ``bash .ci/run`` with ``CI=true``, an empty ``HOME`` and nothing else running: 32
+passed, 0 failed, 20 min 18 s (release 1.4's steps: ``r14-signoff-ci`` 66 s, ``r14-mutants`` 21 s, ``r14-route``
+50 s, ``r14-early`` 59 s, ``r14-final`` 18 s, ``r14-equiv`` 34 s, ``r14-check-floorplan`` 22 s). The commits after
+0ad65e1 change documents and add the hand-off's copies of the mask and gate lists, which CI does not build.
+
+``make signoff`` from a clean clone of 6a1fdb0 (127 min 40 s, exit 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS cfr: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PARTIAL cfr_ihp (not signed off): 3 passed; open: gatesim
+   SIGNOFF PASS cfr_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PARTIAL cfr_ihp_eco1 (not signed off): 3 passed; open: gatesim
+   SIGNOFF OPEN cfr_r12 (not signed off): 31 passed; open: goals
+   SIGNOFF OPEN cfr_r13 (not signed off): 31 passed; open: goals
+   SIGNOFF OPEN cfr_r14 (not signed off): 31 passed; open: goals
+   SIGNOFF PARTIAL cfr_ihp_r14 (not signed off): 3 passed; open: gatesim
+
+``cfr_r14``'s record check compared its 17 figures with the record run's and passed, its frozen check passed with
+every keep item and held layer, and its goals are open only on the listed power. The own checks, views, spare-use,
+mask, trunk and clock checks of release 1.4 passed but their listed rows, and ``make r14-mutants`` caught 18 of 18.
+Final DEF and GDS (sha256, first eight digits):
+
+.. code-block:: text
+
+   release 1.0  4d9d675a  2d5944a1
+   release 1.1  2fcf2cb2  63ab837f
+   release 1.2  40038894  14848183
+   release 1.3  cd152620  4a9e3b72
+   release 1.4  da86b435  db7a66f5   (the record run's build gave the same two)
+

@@ -278,3 +278,14 @@ that decided something stands beside this table.
      - 105,587
      -
      - :doc:`023-metal-only-change`
+   * - 024
+     - 2ca623c, 6a1fdb0
+     - release 1.4: whole sign-off of ``cfr_r14`` with --record, then a clean checkout's make signoff
+     - +0.427 (sign-off)
+     - 0.0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 105,587
+     - 1.27
+     - :doc:`024-release-1-4`
