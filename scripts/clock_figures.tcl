@@ -419,10 +419,16 @@ set register_arrivals {}
 set region_arrivals {}
 set region_ungated {}
 set gate_sinks {}
+set gate_macro_pins {}
+set sink_arrival {}
 foreach record [dict get $core_figures records] {
     set region [dict get $record region]
     set arrival [dict get $record arrival]
+    dict set sink_arrival [dict get $record pin] $arrival
     if {[dict get $record kind] ne "register"} {
+        if {[dict get $record gate] ne ""} {
+            dict lappend gate_macro_pins [dict get $record gate] [list [dict get $record pin] $region $arrival]
+        }
         continue
     }
     lappend register_arrivals $arrival
@@ -454,14 +460,138 @@ foreach {region patterns} $clock_regions {
     lappend region_items [json_object $pairs "      "]
 }
 
+# READ DATA
+# The registers whose D pins an SRAM output bus reaches through buffers and inverters alone, and every other load
+# met on the way.
+proc read_data {macro bus} {
+    set registers {}
+    set others {}
+    set unconnected 0
+    set dead_ends 0
+    set nets {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+        if {![regexp {^(\w+)\[\d+\]$} [get_property $pin lib_pin_name] -> name] || $name ne $bus} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL}} {
+            incr unconnected
+            continue
+        }
+        lappend nets $net
+    }
+    set seen {}
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            set net_name [get_full_name $net]
+            if {[dict exists $seen $net_name]} {
+                continue
+            }
+            dict set seen $net_name 1
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set instance [$load instance]
+                set output_nets {}
+                foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+                    set output_net [get_nets -quiet -of_objects $output]
+                    if {$output_net ni {"" NULL}} {
+                        lappend output_nets $output_net
+                    }
+                }
+                # Antenna diodes and the load buffers of repair drive nothing, so the data ends there.
+                if {[llength $output_nets] == 0 && ![get_property $instance is_sequential]} {
+                    incr dead_ends
+                } elseif {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
+                    lappend next {*}$output_nets
+                } elseif {[get_property $instance is_sequential] && ![get_property $instance is_clock_gate]
+                        && [get_property $load lib_pin_name] eq "D"} {
+                    dict set registers [get_full_name $instance] $instance
+                } else {
+                    lappend others "[get_full_name $load] ([get_property $instance ref_name])"
+                }
+            }
+        }
+        set nets $next
+    }
+    return [list registers $registers others $others unconnected $unconnected dead_ends $dead_ends]
+}
+
 # GATED BRANCHES
-# Each gate's sinks against the ungated registers of the region that holds most of them.
+# Each gate's sinks against the ungated registers of the region that holds most of them. A gate of SRAM clock pins
+# is compared with the registers that take the read data of those ports instead, because that read has half a cycle
+# from the falling edge and its branch holds no registers.
 set branch_items {}
 foreach cell [dict get $core_tree cells] {
     if {[dict get $cell kind] ne "gate"} {
         continue
     }
     set gate [dict get $cell instance]
+    if {[dict exists $gate_macro_pins $gate]} {
+        set pins [dict get $gate_macro_pins $gate]
+        set counts {}
+        set buses {}
+        set register_arrivals_of_branch {}
+        set register_names {}
+        set others {}
+        set unconnected 0
+        set dead_ends 0
+        foreach entry $pins {
+            lassign $entry pin_name region
+            dict incr counts $region
+            set pin [get_pins $pin_name]
+            if {![regexp {^clk(\d+)$} [get_property $pin lib_pin_name] -> port]} {
+                error "clock_figures: $gate drives $pin_name, which is no SRAM port clock"
+            }
+            set macro [$pin instance]
+            lappend buses [json_string "[get_full_name $macro]/dout$port"]
+            set data [read_data $macro dout$port]
+            lappend others {*}[dict get $data others]
+            incr unconnected [dict get $data unconnected]
+            incr dead_ends [dict get $data dead_ends]
+            dict for {register_name register} [dict get $data registers] {
+                if {$register_name in $register_names} {
+                    continue
+                }
+                set clock_arrival ""
+                foreach input [get_pins -of_objects $register -filter "direction == input"] {
+                    if {[dict exists $sink_arrival [get_full_name $input]]} {
+                        set clock_arrival [dict get $sink_arrival [get_full_name $input]]
+                    }
+                }
+                if {$clock_arrival eq ""} {
+                    lappend others "$register_name (no core_clk sink)"
+                    continue
+                }
+                lappend register_names $register_name
+                lappend register_arrivals_of_branch $clock_arrival
+            }
+        }
+        set region ""
+        set most 0
+        dict for {name count} $counts {
+            if {$count > $most} {
+                set region $name
+                set most $count
+            }
+        }
+        set count_pairs {}
+        dict for {name count} $counts {
+            lappend count_pairs $name $count
+        }
+        set branch_mean [mean [lmap entry $pins {lindex $entry 2}]]
+        set read_mean [mean $register_arrivals_of_branch]
+        set difference [expr {$read_mean ne "" ? $branch_mean - $read_mean : ""}]
+        set register_sinks [expr {[dict exists $gate_sinks $gate] ? [llength [dict get $gate_sinks $gate]] : 0}]
+        set read_json [json_object [list buses [json_array $buses "          "] \
+            registers [llength $register_names] register_mean [json_number $read_mean] unconnected $unconnected \
+            dead_ends $dead_ends others [json_array [lmap other $others {json_string $other}] "          "] \
+            register_names [json_array [lmap name $register_names {json_string $name}] "          "]] "        "]
+        lappend branch_items [json_object [list gate [json_string $gate] level [dict get $cell level] \
+            region [json_string $region] sinks [llength $pins] regions [json_object $count_pairs "        "] \
+            mean [json_number $branch_mean] register_sinks $register_sinks read_data $read_json \
+            difference [json_number $difference]] "      "]
+        continue
+    }
     set entries [expr {[dict exists $gate_sinks $gate] ? [dict get $gate_sinks $gate] : {}}]
     set counts {}
     foreach entry $entries {

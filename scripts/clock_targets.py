@@ -114,6 +114,9 @@ def check_branches(check, runs, limit):
             check.item("branches", False, f"{label(run)}: no gated branch found")
             continue
         for branch in branches:
+            if "read_data" in branch:
+                check_read_branch(check, run, branch, limit)
+                continue
             if branch["difference"] is None:
                 check.item("branches", False, f"{label(run)}: {branch['gate']} in {branch['region']} has no "
                            "ungated registers to compare with")
@@ -122,6 +125,29 @@ def check_branches(check, runs, limit):
             check.item("branches", abs(difference) <= limit,
                        f"{label(run)}: {branch['gate']} {difference:+.3f} ns against the ungated registers of "
                        f"{branch['region']}, limit {limit:.3f} ns")
+
+
+def read_buses(branch):
+    return ", ".join(branch["read_data"]["buses"])
+
+
+def check_read_branch(check, run, branch, limit):
+    """A gated SRAM clock branch against the registers that take the read data of its ports."""
+    read = branch["read_data"]
+    gate = branch["gate"]
+    if read["others"]:
+        check.item("branches", False, f"{label(run)}: {gate}: {len(read['others'])} loads other than buffers, "
+                   f"inverters and register D pins behind {read_buses(branch)}, first {read['others'][0]}")
+    if branch["register_sinks"]:
+        check.item("branches", False, f"{label(run)}: {gate} also clocks {branch['register_sinks']} registers, "
+                   "which the comparison with its read registers leaves out")
+    if branch["difference"] is None or not read["registers"]:
+        check.item("branches", False, f"{label(run)}: {gate} finds no registers that take {read_buses(branch)}")
+        return
+    difference = number(branch["difference"])
+    check.item("branches", abs(difference) <= limit,
+               f"{label(run)}: {gate} {difference:+.3f} ns against the {read['registers']} registers that take "
+               f"{read_buses(branch)}, limit {limit:.3f} ns")
 
 
 def check_offset(check, runs, limit):
@@ -220,8 +246,17 @@ def report(runs):
     for run in func:
         header += [f"{run['corner']} mean", f"{run['corner']} diff"]
     rows = []
+    read_rows = []
     for gate, by_corner in sorted(branches.items()):
         some = next(iter(by_corner.values()))
+        if "read_data" in some:
+            row = [gate, some["level"], read_buses(some), some["read_data"]["registers"]]
+            for run in func:
+                branch = by_corner.get(run["corner"])
+                row += [ns(branch and branch["mean"]), ns(branch and branch["read_data"]["register_mean"]),
+                        "-" if not branch or branch["difference"] is None else f"{branch['difference']:+.3f}"]
+            read_rows.append(row)
+            continue
         row = [gate, some["level"], some["region"], some["sinks"]]
         for run in func:
             branch = by_corner.get(run["corner"])
@@ -229,6 +264,13 @@ def report(runs):
                     else f"{branch['difference']:+.3f}"]
         rows.append(row)
     table(header, rows)
+
+    if read_rows:
+        print(f"\n{CLOCK} gated SRAM branches against the registers that take their read data (ns)")
+        header = ["gate", "level", "read data", "registers"]
+        for run in func:
+            header += [f"{run['corner']} clock pin", f"{run['corner']} registers", f"{run['corner']} diff"]
+        table(header, read_rows)
 
     print(f"\n{CLOCK} SRAM clock pins against the registers of their region (ns)")
     macros = {}
