@@ -100,6 +100,8 @@ $(eval $(call bench_rules,cfr_ihp))
 # RELEASE 1.1
 include eco/eco1.mk
 include eco/r14.mk
+include eco/r15.mk
+include formal/r15.mk
 ifneq ($(wildcard flow/layout.mk),)
 ifndef VIEWS_ONLY
 include flow/eco1.mk
@@ -107,9 +109,11 @@ cfr_eco1_EQUIV_NETLIST = $(ECO1_DIR)/final.v
 include flow/r12.mk
 include flow/r13.mk
 include flow/r14.mk
+include flow/r15.mk
 include scripts/clock.mk
 include scripts/trunk.mk
 include scripts/skew.mk
+include scripts/power_window.mk
 endif
 endif
 $(eval $(call equivalence_rules,cfr_eco1))
@@ -139,13 +143,16 @@ eco1-signoff-ci: eco1-sources eco1-cases
 	$(SIGNOFF) run signoff/cfr_ihp_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/cfr_ihp_eco1.ci
 
 # Release 1.0 is built and signed off first, then the ECO of release 1.1 on its database, then release 1.2's second
-# layout of release 1.1, release 1.3's layout of it with spare cells and release 1.4's metal-only change on that.
+# layout of release 1.1, release 1.3's layout of it with spare cells, release 1.4's metal-only change on that and
+# release 1.5's base-layer respin.
 # The clock targets take the clock power from each layout's sign-off run.
 ECO1_SIGNOFF_INPUTS = eco1-final eco1-frozen eco1-check-floorplan eco1-checks eco1-handoff eco1-synth-ihp eco1-cases
 R12_SIGNOFF_INPUTS = r12-final r12-regions r12-check-floorplan r12-checks r12-handoff r12-compare-lef
 R13_SIGNOFF_INPUTS = r13-final r13-regions r13-check-floorplan r13-checks r13-handoff r13-compare-lef
 R14_SIGNOFF_INPUTS = r14-final r14-gds r14-masks r14-check-floorplan r14-checks r14-handoff r14-compare-lef r14-equiv \
     r14-mutants r14-synth-ihp r14-cases
+R15_SIGNOFF_INPUTS = r15-final r15-regions r15-check-floorplan r15-checks r15-handoff r15-compare-lef r15-equiv \
+    r15-gate-proofs r15-mutants r15-synth-ihp r15-cases
 
 signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(SIGNOFF) run signoff/cfr.toml
@@ -160,22 +167,26 @@ signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(MAKE) --no-print-directory $(R14_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/cfr_r14.toml
 	$(SIGNOFF) run signoff/cfr_ihp_r14.toml --only design,bench,size,gatesim
-	$(MAKE) --no-print-directory r12-clock eco1-clock r13-clock r14-clock
+	$(MAKE) --no-print-directory $(R15_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/cfr_r15.toml
+	$(SIGNOFF) run signoff/cfr_ihp_r15.toml --only design,bench,size,gatesim
+	$(MAKE) --no-print-directory r12-clock eco1-clock r13-clock r14-clock r15-clock
 
 # CI
 # Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. Release 1.0's,
-# 1.2's and 1.3's layouts run side by side, each on its own share of the cores.
+# 1.2's, 1.3's and 1.5's layouts run side by side, each on its own share of the cores.
 CI_STEPS = check-tools signoff-ci synth synth-ihp eco1-synth ci-layouts $(CI_LAYOUT) early equiv checks handoff \
     eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan \
     r12-signoff-ci r12-early r12-equiv r12-check-floorplan \
     r13-signoff-ci r13-early r13-equiv r13-check-floorplan \
-    r14-signoff-ci r14-mutants r14-route r14-early r14-final r14-equiv r14-check-floorplan
-CI_LAYOUT_THREADS = 5
+    r14-signoff-ci r14-mutants r14-route r14-early r14-final r14-equiv r14-check-floorplan \
+    r15-signoff-ci r15-gate-proofs r15-enable-proofs r15-mutants r15-early r15-equiv r15-check-floorplan
+CI_LAYOUT_THREADS = 4
 
 .PHONY: ci-layouts
 ci-layouts:
-	$(MAKE) --no-print-directory -j3 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
-	    $(R13_DIR)/final.odb
+	$(MAKE) --no-print-directory -j4 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
+	    $(R13_DIR)/final.odb $(R15_DIR)/final.odb
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -191,6 +202,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/cfr $(BUILD)/cfr_ihp $(BUILD)/kit $(BUILD)/ci $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/cfr_eco1 \
-	    $(BUILD)/cfr_ihp_eco1 $(BUILD)/cfr_r12 $(BUILD)/cfr_r13 $(BUILD)/r14 $(BUILD)/cfr_r14 $(BUILD)/cfr_ihp_r14
+	    $(BUILD)/cfr_ihp_eco1 $(BUILD)/cfr_r12 $(BUILD)/cfr_r13 $(BUILD)/r14 $(BUILD)/cfr_r14 $(BUILD)/cfr_ihp_r14 \
+	    $(BUILD)/r15 $(BUILD)/cfr_r15 $(BUILD)/cfr_ihp_r15
 
 FORCE:

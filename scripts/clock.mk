@@ -66,7 +66,15 @@ R13_CLOCK_TARGETS = --max-levels 12 --max-insertion 3.8 --max-skew 0.35 --max-br
     --tree-slew-limit $(R13_TREE_SLEW_LIMIT) --power-report $(R13_POWER_REPORT) --max-clock-power 38.0 \
     --listed $(OWN_PENDING) --listed-prefix r13-clock:
 
-.PHONY: eco1-clock r12-clock r13-clock
+# Release 1.5 is held to the same targets. Its clock power is taken over the workload's stretch in which both stages
+# run, as its sign-off takes the total.
+R15_POWER_REPORT ?= $(BUILD)/signoff/cfr_r15/report.json
+R15_CLOCK_TARGETS = --max-levels 12 --max-insertion 3.8 --max-skew 0.35 --max-branch-offset 0.10 \
+    --max-clock-offset 0.35 --slow-slew-aim $(CLOCK_SLEW_AIM) --slew-limit $(CLOCK_SLEW_LIMIT) \
+    --tree-slew-limit $(R13_TREE_SLEW_LIMIT) --power-report $(R15_POWER_REPORT) --max-clock-power 38.0 \
+    --listed $(OWN_PENDING) --listed-prefix r15-clock:
+
+.PHONY: eco1-clock r12-clock r13-clock r15-clock
 eco1-clock:
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(ECO1_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_eco1/clock
 
@@ -77,3 +85,7 @@ r12-clock:
 r13-clock:
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(R13_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r13/clock \
 	    CLOCK_REGIONS=$(R13_DIR)/clock_regions.txt CLOCK_TARGETS='$(R13_CLOCK_TARGETS)'
+
+r15-clock:
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT_DIR=$(R15_DIR) CLOCK_FIGURES_DIR=$(BUILD)/cfr_r15/clock \
+	    CLOCK_REGIONS=$(R15_DIR)/clock_regions.txt CLOCK_TARGETS='$(R15_CLOCK_TARGETS)'

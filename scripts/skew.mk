@@ -44,3 +44,10 @@ r13-skew-paths: scripts/skew_paths.tcl scripts/skew_table.py
 
 r12-skew-paths: scripts/skew_paths.tcl scripts/skew_table.py
 	$(call skew_paths,$(R12_ENV),$(R12_DIR),flow/cfr_r12/settings.tcl,$(R12_SKEW_DIR))
+
+# Release 1.5's clock trials are judged on the same tables, at the clock tree stage and once routed.
+R15_SKEW_DIR ?= $(BUILD)/cfr_r15/skew
+.PHONY: r15-skew-paths
+r15-skew-paths: PNR_THREADS = 4
+r15-skew-paths: scripts/skew_paths.tcl scripts/skew_table.py
+	$(call skew_paths,$(R15_ENV),$(R15_DIR),flow/cfr_r15/settings.tcl,$(R15_SKEW_DIR))
