@@ -11,3 +11,8 @@ set clock_keep_out {
 }
 set clock_long_net 400.0                 ;# um of tree net above which the strongest buffer drives it
 set clock_strong_buffer sky130_fd_sc_hd__clkbuf_16
+
+# SPARE CELLS
+# The critical stage covers the generator sum logic of release 1.5's own first placement, which took 41 groups where
+# release 1.3's took 53 (1,712 cells within 51 um of a group, none left further).
+set spare_expected_groups {band 36 channel 20 side_gap 6 centre 80 critical 41}
