@@ -97,7 +97,7 @@ r15-check-spares: $(R15_DIR)/final.def $(R15_DIR)/spares.txt flow/cfr_r13/spare_
         flow/cfr_r15/settings.tcl scripts/check_spares.py $(OWN_PENDING)
 	$(PYTHON) scripts/check_spares.py --def $(R15_DIR)/final.def --plan $(R15_DIR)/spares.txt \
 	    --reach flow/cfr_r13/spare_reach.tcl --settings flow/cfr_r15/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --listed $(OWN_PENDING)
+	    --listed $(OWN_PENDING) --listed-prefix r15-spare:
 
 r15-check-floorplan: $(R15_DIR)/final.def $(R15_DIR)/scan_chains.txt $(R15_DIR)/spares.txt scripts/check_floorplan.py \
         r15-check-trunk r15-check-spares

@@ -401,10 +401,11 @@ def main():
     parser.add_argument("--settings", required=True, help="release 1.3's settings (Tcl)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--listed", help="the project's list of misses that stay, rows spare:ITEM REASON")
+    parser.add_argument("--listed-prefix", default="spare:", help="the prefix of this layout's rows in the list")
     args = parser.parse_args()
 
     try:
-        check = Check(read_listed(args.listed, "spare:") if args.listed else {})
+        check = Check(read_listed(args.listed, args.listed_prefix) if args.listed else {})
     except (InputError, OSError) as error:
         print(f"FAIL inputs: {type(error).__name__}: {error}")
         print("spare check: 1 failed")
