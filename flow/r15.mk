@@ -4,7 +4,7 @@
 R15_DIR = $(BUILD)/cfr_r15/pnr
 R15_NETLIST = $(BUILD)/cfr_r15/synth/$(cfr_r15_TOP).v
 R15_ENV = $(LAYOUT_ENV) BUILD_DIR='$(R15_DIR)' NETLIST='$(R15_NETLIST)'
-R15_FLOW = flow/cfr_r15/settings.tcl flow/cfr_r15/stage.tcl flow/cfr_r15/spares.tcl flow/cfr_r15/clock.tcl flow/cfr_r13/settings.tcl \
+R15_FLOW = flow/cfr_r15/settings.tcl flow/cfr_r15/stage.tcl flow/cfr_r15/ports.tcl flow/cfr_r15/spares.tcl flow/cfr_r15/clock.tcl flow/cfr_r13/settings.tcl \
     flow/cfr_r13/stage.tcl flow/cfr_r13/spares.tcl flow/cfr_r13/clock.tcl flow/cfr_r13/spare_reach.tcl \
     flow/cfr_r12/settings.tcl flow/cfr_r12/stage.tcl flow/cfr_r12/clock.tcl flow/cfr/pins.tcl
 
@@ -142,3 +142,29 @@ $(R15_DIR)/spares.png: $(R15_DIR)/final.def $(R15_DIR)/spares.txt scripts/layout
 
 .PHONY: r15-spare-picture
 r15-spare-picture: $(R15_DIR)/spares.png
+
+# SPARE REACH
+# The reach of a metal fix by area, derived again from release 1.5's routed layout and its sign-off timing, at the
+# +0.30 ns goal and at sign-off's own limit. It runs only when asked for, after release 1.5's sign-off, and writes
+# into the build folder; the layout keeps release 1.3's plan until a second pass takes the new reach.
+R15_REACH_DIR = $(BUILD)/cfr_r15/reach
+R15_REACH_SLACK = $(BUILD)/signoff/cfr_r15/timing/func/ss_100C_1v60/sta.tsv
+R15_REACH_ENV = $(LAYOUT_ENV) BUILD_DIR='$(R15_DIR)' REACH_DIR='$(R15_REACH_DIR)'
+
+.PHONY: r15-spare-reach
+r15-spare-reach: $(R15_DIR)/final.odb $(R15_DIR)/final_slow.spef scripts/spare_reach.tcl scripts/spare_reach.py \
+        $(R15_REACH_SLACK)
+	mkdir -p $(R15_REACH_DIR)
+	$(R15_REACH_ENV) REACH_STEP=cells $(PNR) scripts/spare_reach.tcl > $(R15_REACH_DIR)/cells.log 2>&1 \
+	    || { tail -20 $(R15_REACH_DIR)/cells.log; exit 1; }
+	$(R15_REACH_ENV) REACH_STEP=fix $(PNR) scripts/spare_reach.tcl > $(R15_REACH_DIR)/fix.log 2>&1 \
+	    || { tail -20 $(R15_REACH_DIR)/fix.log; exit 1; }
+	$(PYTHON) scripts/spare_reach.py --folder $(R15_REACH_DIR) --limits signoff/cfr_r15.limits.toml \
+	    --setup-floor 0.0 --lattice-distance $(R13_LATTICE_DISTANCE) --signoff-slack $(R15_REACH_SLACK) \
+	    --source $(R15_DIR)/final.odb --rule r15-spare-reach --out $(R15_REACH_DIR)/spare_reach.tcl \
+	    > $(R15_REACH_DIR)/report.txt
+	$(PYTHON) scripts/spare_reach.py --folder $(R15_REACH_DIR) --limits signoff/cfr_r15.limits.toml \
+	    --lattice-distance $(R13_LATTICE_DISTANCE) --signoff-slack $(R15_REACH_SLACK) --source $(R15_DIR)/final.odb \
+	    --rule r15-spare-reach --out $(R15_REACH_DIR)/spare_reach_goal.tcl > $(R15_REACH_DIR)/report_goal.txt
+	grep -h '^reach:' $(R15_REACH_DIR)/cells.log $(R15_REACH_DIR)/fix.log
+	cat $(R15_REACH_DIR)/report_goal.txt
