@@ -16,7 +16,7 @@ KINDS = {
     "trunk": (r"^clk_trunk_\d+$", r"__clkbuf_\d+$"),
     "tree": (r"^clk(buf|inv)_", r"__clk(buf|inv)_\d+$"),
     "delay": (r"^clk_delay_\d+$", r"__(clkbuf|clkdlybuf4s\d+|dlygate4sd\d|buf)_\d+$"),
-    "gate": (r"(^|\.)u_clock_gate\.u_gate$", r"__s?dlclkp_\d+$"),
+    "gate": (r"(^|\.)u_(clock|port[01]|hold|rdata)_gate\.u_gate$", r"__s?dlclkp_\d+$"),
 }
 PASSING = r"__(clk)?(buf|inv|bufinv|bufbuf|dlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$|__s?dlclkp_|__mux|__clkmux"
 CLASSES = ("trunk", "tree", "gate", "leaf", REGISTER_CLOCK)
