@@ -10,7 +10,8 @@ release 1.2 (a second layout with a planned clock distribution, and power recove
 review of release 1.1 added R5-1 to R5-3. The plan of release 1.3 (spare cells for metal-only changes) added DR-19
 to DR-23, and a review of release 1.2 added R6-1 and R6-2. The plan of release 1.4 (peak-drop status bits as a
 metal-only change on release 1.3's spare cells) added DR-24 to DR-27, and a review of release 1.3 added R7-1 and
-R7-2. Bench runs are named by their plusarg; the testbench and
+R7-2. The plan of release 1.5 (a base-layer respin for clock and power) added DR-28 to DR-32, and a review of
+release 1.4 added R8-1. Bench runs are named by their plusarg; the testbench and
 its runs are described in the verification notes.
 
 .. list-table::
@@ -401,3 +402,53 @@ its runs are described in the verification notes.
      - The specification now gives the reach at the goal beside the reach at sign-off's limit (register file 100 um,
        allocation 133 um with ``nand2_1``), and release 1.4 is timed against the goal.
      - specification, Release 1.3 (Reach) and Release 1.4
+   * - DR-28
+     - high
+     - The workload enables stage 2 only at edge 12,866 of its 15,000, so power averaged over the whole run lets a gate
+       that stops a pulse-table port while its stage is disabled save 15.9 mW and pass the 300 mW goal with nothing
+       saved in traffic.
+     - Release 1.5's locked power goal and IR drop are taken from stage 2's enable to the end of the run. Release 1.4
+       was split over both spans before the release 1.5 patch was written (340.1 mW in the window against 310.2 mW
+       over the run), and each gate's figure is the window's.
+     - run 025 (split), ``cfr_r15`` sign-off's power and IR over the window (run 029)
+   * - DR-29
+     - medium
+     - With no clock cell in the south row's middle channel or the band under stage 2's lane-0 table, the registers
+       along that table would hang on 450 to 930 um of leaf wire.
+     - Only buffers above the leaf level are moved out, to the channel's mouth and the east channel; leaf buffers and
+       the port gates stand at their loads. After the move three tree nets are driven from the channel (70 registers
+       below them in the signed-off layout, against release 1.4's 14 nets and 1,586 registers), and routing adds
+       0.107 ns to them against 0.148 ns to the rest.
+     - run 027 (per-sink tables of each trial), sign-off's clock check (run 029)
+   * - DR-30
+     - medium
+     - The generator sum register holds zero while no generator is busy only because it loads zero, so gated by the
+       busy bits it would keep its last contribution and its power-up value, and no bench run would see it.
+     - Each new gate's enable is proved on release 1.4's RTL from an unconstrained state: with it low, its group keeps
+       its value, and a gated port is deselected and not written. The sum register's proof with the busy bits fails,
+       with the widened enable it passes; no gate was added for it, since it loads in most of the window's cycles.
+       Enable proofs on release 1.5's RTL and 44 mutants of the change, all caught, hold the enables to the plan.
+     - ``make r15-gate-proofs``, ``make r15-enable-proofs``, ``make r15-mutants`` (run 026, in CI), the release 1.4
+       bench on every netlist (run 029)
+   * - DR-31
+     - medium
+     - The clock targets conflict and had no order, and the offset target follows from an insertion that the plan
+       lets miss.
+     - The targets yield in the stated order. Skew and branches were judged first in each trial, tree slew next;
+       the offset is reported beside 0.092 times the insertion reached and listed with it.
+     - ``make r15-clock`` on the final layout, run 027
+   * - DR-32
+     - medium
+     - At the +0.30 ns goal the generator sum logic has less slack than a ``nand2_2`` fix takes, so no spare group can
+       be within reach of it.
+     - The sum logic is named as an area with no reach at the goal, its groups stand by the logic as in release 1.3,
+       and the specification says that a change there is timed first on the routed layout.
+     - the spare check on release 1.5 (run 029); the reach derived again on release 1.5's first routed layout (see
+       the release notes for what is open)
+   * - R8-1
+     - low
+     - The README, release notes and specification gave releases 1.2 to 1.4's power as a whole-run figure without
+       saying that both stages run only in the last 2,134 of the workload's 15,000 cycles.
+     - Each of those figures now says it is taken over the whole run, and release 1.4's figure over the stretch in
+       which both stages run (340.1 mW) stands beside it.
+     - README, release notes, specification (Release 1.2, 1.3, 1.4 and 1.5)

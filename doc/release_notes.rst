@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function laid out again for a full mask set, with clock gates added where full
+operation leaves clocks idle and the clock tree rebuilt. Function, registers and interface are release 1.4's, cycle
+for cycle: the release 1.4 testbench and model pass unchanged on its RTL and netlists. The block is a drop-in for
+release 1.4 with the same outline, pins, pin order, met5 supply pins, macro places and supply grid; its timing views,
+clock insertion and power change (integration notes). Releases 1.0 to 1.4 still build and sign off from their own
+scripts. Release 1.5 is still in work: its layout passed sign-off's record run with ``SIGNOFF OPEN cfr_r15``, 30
+passed and open only on its listed power goal (run 029), but it has no release commit, and ``make signoff`` from a
+clean checkout has not been run with it.
+
+What changed:
+
+- Each of the twelve pulse-table SRAM ports has its own clock gate, enabled by the port's select, so that a port
+  that neither reads nor is written takes no clock edge. The kit's SRAM Liberty charges every edge, selected or not,
+  so chip select alone saved nothing. The register port's holding and read data registers (77 flops on ``reg_clk``)
+  are gated by the handshake's acceptance and response. Every enable was proved on release 1.4's RTL before it was
+  taken (run 026), and the generator sum register, which loads zero rather than holding it, was left ungated.
+- The clock tree below release 1.3's trunk is built with ``clkbuf_16`` on every tree net over 400 um and with no
+  buffer above the leaf level in the south row's middle channel or under stage 2's lane-0 table. Leaf splits on the
+  routed layout move registers only, and early gated branches are balanced again on the first extraction (run 027).
+- Power is judged over the workload's stretch in which both stages run (from stage 2's enable at edge 12,866 of
+  15,000), where earlier releases were judged over the whole run.
+
+.. list-table:: Release 1.5 against release 1.4 (sign-off runs 029 and 024)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - power with both stages running, tt (of it clock network)
+     - 340.1 mW (47.5 mW)
+     - 321.5 mW (44.9 mW) (listed)
+   * - power over the whole workload run, tt
+     - 310.2 mW
+     - not measured
+   * - setup slack, func, ss
+     - +0.427 ns
+     - +0.617 ns
+   * - hold slack, func, ff
+     - +0.117 ns
+     - +0.097 ns
+   * - register skew, insertion and levels at ss (without derates)
+     - 0.776 ns, 6.180 ns, 15
+     - 0.421 ns, 4.958 ns, 12
+   * - gated branches against their reference, ss
+     - up to 0.329 ns
+     - 36 of 43 within 0.10 ns, seven 0.101 to 0.174 ns late
+   * - slowest clock tree pin at ss, derated offset
+     - 0.472 ns, 0.821 ns
+     - 0.484 ns, 0.586 ns
+   * - IR drop, VPWR (over the window)
+     - 0.43% (whole run)
+     - 0.43%
+
+Open after release 1.5, each listed with its figure:
+
+- Power over the window is 321.5 mW against 300 mW (``signoff/pending``). The port gates took 16 mW out; the
+  registers' clock pins and the data path load in every cycle of full operation, the setting copies (4.65 mW in
+  the window) have no enable in the RTL, and 68 mW of SRAM power is fixed.
+- The clock misses (``r15-clock`` in ``signoff/own_pending``): 0.421 ns of register skew against 0.35, seven gated
+  branches late by 0.101 to 0.174 ns at the slow corner, 0.484 ns at the slowest tree pin, 4.96 ns of insertion and
+  0.586 ns of derated offset (0.092 x 4.96 = 0.46 ns), and clock power 44.9 mW with both stages running against 38 mW. Levels meet the target (12).
+  One port buffer added at placement moved the tree builder's skew from 0.370 to 0.421 ns (run 027), so the skew
+  target needs a structural fix.
+- Spare groups follow release 1.3's plan. The reach at the +0.30 ns goal, derived again on release 1.5's routed
+  layout (``make r15-spare-reach``), is 112 um in the centre, 121 um in the channels and 102 to 130 um for the
+  register file, against the plan's 145 um lattice: 8,350 centre cells, 73 channel cells and the register file lie
+  beyond it, so the groups must be placed again in a second pass. The generator sum logic has no reach at the goal
+  (DR-32); its groups stand by the logic, and a change there is timed first.
+- Three regions of the rows start above 60% at the first placement (centre 61.4%, south ends 62.5% and 63.0%;
+  release 1.3: four, up to 62.3%).
+- The trunk's port leg on met3 against its direction (``r15-trunk``), as releases 1.2 to 1.4.
+
 Release 1.4
 -----------
 
@@ -45,7 +120,7 @@ What changed:
    * - setup slack of stage 1 lane 1's drop counter (bit 0), ss
      - +1.008 ns
      - +0.733 ns
-   * - power on the workload, tt
+   * - power over the whole workload run, tt
      - 310.2 mW
      - 310.2 mW (listed)
    * - IR drop, VPWR
@@ -60,7 +135,9 @@ What changed:
 
 What stays open:
 
-- Power: 310.2 mW against 300 mW, as release 1.3 (``signoff/pending``).
+- Power: 310.2 mW against 300 mW, as release 1.3 (``signoff/pending``). The figure is taken over the whole workload
+  run, in which both stages run only in the last 2,134 of its 15,000 cycles; over that stretch release 1.4 takes
+  340.1 mW (run 025).
 - The clock of release 1.3, unchanged: 15 levels, 6.18 ns insertion, 0.776 ns register skew, gated branches up to
   0.33 ns, 0.82 ns derated offset, 0.472 ns at the slowest tree pin and 41.8 mW of clock power (listed under
   ``r14-clock``). Run 020 traced the skew to the tree nets in the channel between the south row's lane-0 pulse tables
@@ -101,7 +178,7 @@ What changed in the layout:
    * - figure
      - release 1.2
      - release 1.3
-   * - power on the workload, of it clock, of it spare flops
+   * - power over the whole workload run, of it clock, of it spare flops
      - 306.1 mW, 38.8 mW, none
      - 310.2 mW, 41.8 mW, 1.0 mW
    * - setup slack, func / shift, ss
@@ -123,7 +200,8 @@ What changed in the layout:
 Open after release 1.3, each listed with its figure and the attempts behind it:
 
 - Power is 310.2 mW against the goal of 300 mW (``signoff/pending``), 1.0 mW of it in the spare flops and 3.0 mW
-  more than release 1.2's in the clock network.
+  more than release 1.2's in the clock network. Like every power figure of releases 1.2 to 1.4, it is taken over the
+  whole workload run, in which both stages run only in the last 2,134 of its 15,000 cycles.
 - The clock misses seven targets (``signoff/own_pending``): 15 levels, 6.18 ns of insertion, 0.78 ns of register
   skew, gated branches up to 0.33 ns from their region, 0.82 ns of derated offset, 0.47 ns at the slowest tree pin
   and 41.8 mW. Release 1.2 met the skew and branch targets; the tree builder's result moved with each placement
@@ -161,7 +239,7 @@ What changed in the layout:
    * - figure
      - release 1.1
      - release 1.2
-   * - power on the workload, of it clock
+   * - power over the whole workload run, of it clock
      - 312.8 mW, 44.1 mW
      - 306.1 mW, 38.8 mW
    * - setup slack, func, ss / shift, ss
@@ -182,8 +260,8 @@ What changed in the layout:
 
 Open after release 1.2, each listed with its figure and the attempts behind it:
 
-- Power is 306.1 mW against the goal of 300 mW (``signoff/pending``). Registers and SRAMs take 217.6 mW that no
-  layout changes.
+- Power is 306.1 mW against the goal of 300 mW (``signoff/pending``), over the whole workload run, in which both
+  stages run only in the last 2,134 of its 15,000 cycles. Registers and SRAMs take 217.6 mW that no layout changes.
 - The clock misses four targets (``signoff/own_pending``): 13 levels against 12, 5.80 ns of insertion against 3.8,
   0.64 ns of derated offset between gated and free registers against 0.35, and 38.8 mW of clock power against 38.
   The trunk's two stages take 1.3 ns at the slow corner, and taps with region trees, the plan's structure, came out

@@ -577,7 +577,8 @@ Power before any change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 takes 312.8 mW on the workload at the typical corner (sign-off's power check, split by
-``scripts/power_split.py``):
+``scripts/power_split.py``). Like every power figure of releases 1.1 to 1.4, it is taken over the whole run, in
+which both stages run only in the last 2,134 of the workload's 15,000 cycles (Release 1.5 gives both spans):
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +688,7 @@ offset, and held by ``make r12-clock`` (``scripts/clock.mk``). A target that the
      - at most 38 mW (44.1; 38.8, listed)
      - the plan's 6 mW from the clock
    * - power on the workload and setup slack
-     - at most 300 mW with at least +0.30 ns (312.8 and +0.332; 306.1, listed, and +0.377)
+     - at most 300 mW with at least +0.30 ns (whole run: 312.8 and +0.332; 306.1, listed, and +0.377)
      - sign-off goals of ``cfr_r12``
 
 Release 1.3 spare cells
@@ -881,7 +882,8 @@ The spare cells take 24,197 um2, 2.1% of the cells after the scan swap, in the s
 and taps start at 56.07% of the rows, 56.89% with the lattice's groups and 57.21% with all of them, inside the
 floorplan check's 56 +- 1.5%. The plan's 118 groups took 1.2%; the reach and the sum logic's groups add 77. At the
 typical corner each spare flop takes about 7 uW in its clock pin and leaf wire, so about 1.4 mW in all, and the tied
-gates only leak. Release 1.2 took 306.1 mW, so the locked 300 mW stays out of reach (listed).
+gates only leak. Release 1.2 took 306.1 mW over the whole workload run, so the locked 300 mW stays out of reach
+(listed).
 
 Clock distribution of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -937,7 +939,7 @@ the check prints it without failing. Release 1.2's figures and run 019's are in 
      - at most 0.30 ns (0.666; 0.472 ns, listed)
      - 1.5 times the tree's aim at the register pins
    * - power on the workload and setup slack
-     - at most 300 mW with at least +0.30 ns (306.1 and +0.377; 310.2, listed, and +0.427)
+     - at most 300 mW with at least +0.30 ns (whole run: 306.1 and +0.377; 310.2, listed, and +0.427)
      - sign-off goals of ``cfr_r13``
 
 Release 1.4 peak-drop status bits
@@ -1083,3 +1085,255 @@ Targets of release 1.4
    * - setup slack and power
      - at least +0.30 ns and at most 300 mW
      - sign-off goals of ``cfr_r14``
+
+Release 1.5 base-layer respin
+-----------------------------
+
+Release 1.5 is release 1.4's function laid out again for the next full mask set, with clock gates added where the
+workload shows idle clocks and the clock tree rebuilt with the fixes of run 020. The sources are release 1.0's RTL
+with the patches of releases 1.1 and 1.4 and one more patch, ``eco/r15/rtl.patch``, applied after them to a copy in
+``build/r15/src`` (``eco/r15.mk``). The patch changes clock enables only, and the release 1.4 testbench and model
+judge it unchanged. The layout runs in ``build/cfr_r15`` (``flow/r15.mk``, ``flow/cfr_r15/``), sign-off is
+``signoff/cfr_r15.toml`` and the IHP reference is ``cfr_ihp_r15``. Releases 1.0 to 1.4 build from their own scripts
+as before.
+
+The block is a drop-in for release 1.4. The floorplan stage is release 1.3's, so the outline, signal pins, met5
+supply pins, macro places, supply grid and trunk are release 1.4's. ``make r15-compare-lef`` holds the abstract to
+release 1.4's but for its obstructions, and sign-off's frozen check holds ports, pins, pin order and outline to
+release 1.4's final DEF. The timing views, clock insertion and power change (integration notes).
+
+Power over the workload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload loads stage 1's pulse table, enables stage 1 at core edge 6,475, loads stage 2's table and enables
+stage 2 at edge 12,866 of its 15,000. Both stages run only in the last 2,134 cycles, so the power of releases 1.2 to
+1.4 (306.1 to 310.2 mW) is a whole-run figure in which stage 2 idles for 86% of the cycles. Release 1.5's locked goal
+of 300 mW, and its IR drop, are taken over the stretch from stage 2's enable (119,666 ns) to the end of the run. Over
+that stretch release 1.4 takes 340.1 mW (run 025, ``signoff/cfr_r14_window.toml``, split by ``make r15-power-split``):
+
+.. list-table:: Release 1.4 at the typical corner (mW)
+   :header-rows: 1
+
+   * - group
+     - whole run
+     - both stages running
+     - what sets it in the window
+   * - registers
+     - 101.5
+     - 115.5
+     - 15,087 ungated flops on ``core_clk`` take 95.2 mW; the generators' 12 x 548 flops 0 to 2.9 mW each
+   * - macros
+     - 116.7
+     - 116.5
+     - 68.0 mW that the limits add, 24.7 mW in the twelve pulse-table ports and 23.8 mW in the delay lines
+   * - clock network
+     - 41.8
+     - 47.5
+     - levels 12 to 14 of ``core_clk`` (1,054 cells) take 38.2 mW
+   * - combinational
+     - 50.2
+     - 60.6
+     - the lanes' logic and 15.3 mW of the layout's rebuffering cells
+   * - total
+     - 310.2
+     - 340.1
+     -
+
+The kit's SRAM Liberty charges 9.59 pJ for every clock edge of a pulse-table port, selected or not, and the same
+for both states of its select, so a deselected port costs what a reading one does (2.06 mW a port in the window).
+Chip select alone therefore saves nothing. Over the window the twelve ports read in 0 to 64% of the cycles and are
+never written:
+
+.. list-table:: Pulse-table ports over the window
+   :header-rows: 1
+
+   * - table
+     - port 0 select
+     - port 1 select
+     - idle mW (port 0, port 1)
+   * - stage 1, table 0
+     - 0.311
+     - 0.641
+     - 1.42, 0.74
+   * - stage 1, table 1
+     - 0.142
+     - 0.358
+     - 1.77, 1.32
+   * - stage 1, table 2
+     - 0.000
+     - 0.239
+     - 2.06, 1.57
+   * - stage 2, table 0
+     - 0.492
+     - 0.595
+     - 1.05, 0.84
+   * - stage 2, table 1
+     - 0.478
+     - 0.335
+     - 1.08, 1.37
+   * - stage 2, table 2
+     - 0.119
+     - 0.334
+     - 1.81, 1.37
+
+The generators' clock gates are on for 0 to 89% of the window's cycles (stage 1 lane 0 generator 2 never runs, stage
+1 lane 1 generator 0 runs most), the register file's for 0.9% and its 18 counters' for at most 0.5%. Of the register
+groups of 16 flops or more, 89 hold in at least half the window's cycles, 1,698 flops and 4.65 mW. Nearly all are the
+copies of the threshold and gain settings down each lane (``gain_at``, ``threshold_at``, the setting delays, the
+threshold square), which load their predecessor on every edge and have no enable in the RTL. The register port's
+holding and read data registers (77 flops on ``reg_clk``, about 0.16 mW) hold in 99% of their cycles. The data path's
+registers load in 50 to 55% of the cycles.
+
+Where each milliwatt comes from, over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - estimate
+     - measured
+   * - pulse-table port clocks gated by their selects
+     - 16.4 mW, the idle share of the twelve ports
+     - macros 116.52 to 100.17 mW, 16.35 mW (run 029)
+   * - register port's holding and read data registers gated
+     - 0.15 mW
+     - within the registers' 115.46 to 115.52 mW, which the new placement moves by more
+   * - clock tree rebuilt (strong drivers on long nets, fewer buffers in the channel)
+     - a few mW; the leaf level, which the flops' clock pins load, stays
+     - clock network 47.52 to 44.89 mW, 2.6 mW
+   * - setting copies (4.65 mW with the other holding groups)
+     - not taken: the RTL has no enable for them, and an enable made from a comparison is new logic
+     -
+
+That leaves release 1.5 about 20 mW over the goal on the window. It takes 321.5 mW there (run 029: registers 115.5,
+combinational 61.0, clock network 44.9, macros 100.2 mW). The registers' clock pins and the data path load on every
+cycle of full operation, so the goal is listed with its figure.
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - group
+     - enable
+     - window figure
+   * - ``gen_table[g].u_table.u_port0_gate``, both stages
+     - pulse-table port 0 clock (lane 0 generator g and the register port)
+     - the port's select, ``port0_access | lane0_table_enable[g]``
+     - select 0 to 49%, 1.05 to 2.06 mW idle a port
+   * - ``gen_table[g].u_table.u_port1_gate``, both stages
+     - pulse-table port 1 clock (lane 1 generator g)
+     - the port's select, ``lane1_table_enable[g]``
+     - select 24 to 64%, 0.74 to 1.57 mW idle a port
+   * - ``u_registers.u_port.u_hold_gate``
+     - ``hold_write``, ``hold_address``, ``hold_data`` (45 flops, ``reg_clk``)
+     - ``accept``
+     - holds in 99% of the cycles
+   * - ``u_registers.u_port.u_rdata_gate``
+     - ``reg_rdata`` (32 flops, ``reg_clk``)
+     - ``respond``
+     - holds in 99% of the cycles
+
+The port gates stand inside the SRAM wrapper of each kit, behind the wrapper's select, so that a stopped port is
+always a deselected one. The select is a register output in every case (the generator's ``table_enable`` and the
+register file's access registers), so the gate's latch has the whole low phase to settle. The port turns on in the
+cycle of a slot's first tap read, one cycle after its allocation, and for a table load or read-back. The macro's
+model holds its read data while deselected, as the macro does, so the generators' tap registers see the same word
+whether the port is stopped or deselected. Delay lines are read and written on every cycle and stay ungated.
+
+Each gate's enable was proved on release 1.4's RTL (run 026, ``make r15-gate-proofs``): with the enable low, every
+register of the group keeps its value at the next edge from an unconstrained state, and a gated port is deselected
+and not written. The generator sum register (36 flops a lane, no reset) is the counter-example: gated by the OR of
+the contribution valid bits it would keep its last sum after a pulse and a random value after power-up, and its
+proof fails. With the enable widened by the sum's own non-zero bits it passes, but the window shows the sum loading
+in most cycles, so no gate was added for it. ``make r15-enable-proofs`` holds each gate's enable in release 1.5's
+RTL to the expression proved.
+
+Clock distribution of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's repeated trunk stays. Below it the tree builder works as in releases 1.2 and 1.3, with run 020's
+fixes made at the clock tree stage (``flow/cfr_r15/cts.tcl`` and ``clock.tcl``):
+
+- Tree nets longer than 400 um are driven by ``clkbuf_16`` as soon as the tree is built.
+- Buffers above the leaf level leave the south row's middle channel (x 1268.9 to 1369.4 um, up to 463.3 um) for its
+  mouth on the centre side, and the band under stage 2's lane-0 table (x 1369.4 to 1849.2 um, up to 65.3 um) for the
+  east channel. Leaf buffers stay at their registers.
+- Release 1.2's balancing then runs on the placement estimate, with the new port gates balanced against the 32
+  registers that take their read data, since the read has half a cycle from the falling edge.
+- On the routed layout, the split of slow leaf nets moves registers only, each copy is the leaf buffer's own cell fed
+  from the leaf's input net, and the gated branches are balanced again on that first extraction. There an early
+  branch gets a delay buffer and a late one stays, since a level further up moved the counters' gates 0.15 ns early.
+
+The other stages are release 1.3's. On release 1.5's netlist the placement stage's setup repair removed the input
+buffer of ``reg_addr[1]`` with the other buffers that it takes out, and sign-off's electrical check failed on the bare
+port (run 029). The placement stage therefore records the ports that ``buffer_ports`` buffered and gives any of them
+that lost its buffer a new one beside its pin (``flow/cfr_r15/ports.tcl``).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stages are release 1.3's, on release 1.5's first placement: the same lattice, band, channel and side-gap
+groups, and the critical stage's groups by the generator sum logic, which took 41 groups here (release 1.3: 53). At
+the +0.30 ns goal the sum logic has no reach at all on release 1.3's figures (0.241 ns of slack to spend against
+0.344 ns for a ``nand2_2`` fix at 0 um), so its groups stand by the logic, and a change there must be timed first on
+the routed layout, as release 1.4's was.
+
+``make r15-spare-reach`` derives the reach again from release 1.5's routed layout and sign-off's timing of it (run
+029). At the goal it is 280 um in the south band, 178 um in the north band, 272 um in the side gaps, 121 um in the
+channels and 112 um in the centre; 189 um (``nand2_1``) for the allocation logic, 102 to 130 um for the register
+file, and none for the sum logic. Against the plan's lattice of 145 um, 8,350 of the centre's 84,369 cells and 73
+of the channels' 3,059 lie beyond the reach at the goal, and the register file, which the goal's reach serves by
+critical groups, has none beside it. The groups of the centre, the channels and the register file must therefore
+be placed again in a second pass from this reach; release 1.5's layout does not have it yet.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the order in which they yield (DR-31); release 1.4 in brackets, release 1.5 from run 029.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.5
+     - held by
+   * - register skew, ss
+     - at most 0.35 ns (0.776)
+     - 0.421 ns (listed)
+     - ``make r15-clock``
+   * - gated branches against their reference, ss and ff
+     - within 0.10 ns (0.329)
+     - 36 of 43 within at ss, seven 0.101 to 0.174 ns late (listed); all within at ff
+     - ``make r15-clock``
+   * - clock slew at every tree pin, ss
+     - at most 0.30 ns (0.472)
+     - 0.484 ns (listed)
+     - ``make r15-clock``
+   * - clock power with both stages running, tt
+     - at most 38 mW (41.8 over the whole run)
+     - 44.9 mW (listed)
+     - ``make r15-clock`` on sign-off's figure
+   * - levels, insertion at ss
+     - at most 12 and 3.8 ns (15, 6.18)
+     - 12 (met), 4.958 ns (listed)
+     - ``make r15-clock``
+   * - derated offset, setup at ss
+     - at most 0.35 ns (0.821), beside 0.092 x insertion
+     - 0.586 ns against 0.46 ns (listed)
+     - ``make r15-clock``
+   * - power with both stages running, tt
+     - at most 300 mW (340.1)
+     - 321.5 mW (listed)
+     - sign-off's goals of ``cfr_r15``
+   * - setup slack, ss
+     - at least +0.30 ns (+0.427)
+     - +0.617 ns
+     - sign-off's goals of ``cfr_r15``
+   * - regions at the first placement
+     - none above 60%
+     - three: centre 61.4%, south ends 62.5% and 63.0%
+     - ``make r15-regions`` (not a failing check)

@@ -239,6 +239,27 @@ swapped, a read returning the new value and flags reaching ``read_data`` on a wr
 fails on a fault whose text is not found once in the patched file, on a line of the patch that no fault changes, on a
 failing bench without faults and on a survivor; each was seen once. It runs in CI.
 
+Clock gates (release 1.5)
+-------------------------
+
+Release 1.5 changes clock enables only, so the release 1.4 bench, model and cases judge it unchanged, on its RTL and
+on every netlist. No bench case was added. Three kinds of check cover the new gates:
+
+- Gate proofs on release 1.4's RTL (``make r15-gate-proofs``): with a planned enable low, the group keeps its value
+  at the next edge from an unconstrained state, and a gated pulse-table port is deselected and not written. The
+  generator sum register gated by its busy bits must fail, and does (run 026).
+- Enable proofs on release 1.5's RTL (``make r15-enable-proofs``): each gate's enable, test enable and clock are the
+  proved ones. A gate whose enable is always high changes no function, so no bench run can see it.
+- Mutants (``make r15-mutants``, ``eco/r15/mutants.toml``, ``scripts/r15_mutants.py``): 44 faults of the patch, each
+  run on the whole bench of the kit that it touches and on the enable proofs. All 44 are caught, the ones that leave
+  a clock running by the enable proofs alone. The runner fails on a fault whose text is not found once, on a line of
+  the patch that no fault changes and on a survivor.
+
+All three run in CI. The four-state reset check on release 1.5's netlists watches the block's outputs; that the new
+enables are known after reset follows from their sources, which are reset registers (the generators'
+``table_enable``, the register file's access registers and the port's ``request`` and synchronized acknowledge) and
+the ``reg_req`` port, and is not checked on its own.
+
 Mutants and coverage
 --------------------
 

@@ -289,3 +289,59 @@ that decided something stands beside this table.
      - 105,587
      - 1.27
      - :doc:`024-release-1-4`
+   * - 025
+     - b8dc1b5
+     - sign-off's power check on release 1.4 over the stretch in which both stages run, and its split
+     -
+     -
+     -
+     -
+     -
+     - 105,587
+     -
+     - :doc:`025-power-window`
+   * - 026
+     - 8d0bd80
+     - clock-gate proofs on release 1.4's RTL, enable proofs and mutants of release 1.5's change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`026-gate-proofs`
+   * - 027
+     - working tree after 21c94de to 66b1567
+     - release 1.5 clock trials, floorplan to the final stage
+     - +0.227 to +0.556 (flow, final)
+     - 0.0
+     - +0.097 to +0.11 (flow, ff)
+     - 0
+     - 0
+     -
+     -
+     - :doc:`027-clock-trials-r15`
+   * - 028
+     - 21c94de
+     - sign-off's equiv and rtl on the first routed layout of release 1.5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`028-first-equivalence-r15`
+   * - 029
+     - 572f5b5, 66b1567
+     - release 1.5: whole sign-off of ``cfr_r15`` with --record (FAIL on one port buffer, then OPEN on the listed
+       power goal)
+     - +0.617 (sign-off)
+     - 0.0
+     - +0.097 (sign-off)
+     - 0
+     - 0
+     - 105,347
+     - 1.27
+     - :doc:`029-release-1-5-record`
