@@ -161,3 +161,15 @@ Not checked
   stage 2 table 2's port 0 select stuck at 1, now also keeps that port's new clock running; it still changes no
   function, and the enable proofs hold the select to its proved form (run 026). None of the draws fell on the
   lines that release 1.5's patch adds.
+
+Clean checkout
+--------------
+
+CI: a clean clone of 65f4a37 ran ``bash .ci/run`` with ``CI=true``, an empty ``HOME`` and nothing else running: 39
+passed, 0 failed, 35 min 10 s, over the 30 minutes that CI aims at (its limit is 180) and 15 minutes more than
+release 1.4's run 024. Release 1.5's steps took 8 min 0 s of it: ``r15-signoff-ci`` 92 s, ``r15-gate-proofs``
+24 s, ``r15-enable-proofs`` 5 s, ``r15-mutants`` 250 s, ``r15-early`` 45 s, ``r15-equiv`` 23 s,
+``r15-check-floorplan`` 25 s; ``ci-layouts``, now four layouts on four threads each, took 291 s. No check was
+dropped. The longest steps besides are ``signoff-ci`` (281 s, sign-off's own mutants and coverage) and the early
+checks; running independent steps side by side is the way to bring CI back under 30 minutes, and was not tried.
+The commit after 65f4a37 changes this record only.
