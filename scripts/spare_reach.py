@@ -4,6 +4,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import sys
 import tomllib
 
@@ -136,6 +137,21 @@ def classify(x, y, floor):
     return "centre"
 
 
+def read_tcl_table(path):
+    """The 'set NAME VALUE' lines of a generated table, comments left out; any other line is an error."""
+    values = {}
+    with open(path) as file:
+        for number_, line in enumerate(file, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"set (\S+) (.+)", line)
+            if not match:
+                raise ReachError(f"{path}:{number_}: not a 'set' line: {line[:60]!r}")
+            values[match.group(1)] = match.group(2)
+    return values
+
+
 # STATISTICS
 def percentile(values, fraction):
     ordered = sorted(values)
@@ -172,6 +188,8 @@ def main():
     parser.add_argument("--critical-spare", default="nand2_2", help="spare gate of the extra groups")
     parser.add_argument("--lattice-distance", type=float, required=True,
                         help="um from any cell to the nearest group of the standard lattice, at most")
+    parser.add_argument("--keep-from",
+                        help="an earlier table whose reach and groups a logic keeps where it has no reach here")
     parser.add_argument("--out", required=True, help="generated Tcl table")
     parser.add_argument("--source", required=True, help="layout named in the table's first line")
     parser.add_argument("--rule", required=True, help="make rule named in the table's first line")
@@ -249,6 +267,11 @@ def main():
         # Each named logic gets its reach by the same rule. Where the standard spare reaches as far as the lattice
         # leaves any cell from a group, the lattice serves it. Elsewhere groups with the stronger spare stand beside
         # it, placed by the flow once the logic is placed.
+        # The lattice is drawn at the plan's pitch, or closer where the centre's reach needs it, so it leaves no
+        # cell further from a group than the smaller of the two.
+        lattice = min(args.lattice_distance, results["centre"]["reach"])
+        print(f"lattice: {lattice:.0f} um at most from a group (plan {args.lattice_distance:g} um, "
+              f"centre reach {results['centre']['reach']:.0f} um)")
         critical = [cell for cell in cells if cell["group"] != "-"]
         group_reach = {}
         served_by = {}
@@ -260,7 +283,7 @@ def main():
             statistic = percentile(slacks, fraction)
             standard = reach(delays[args.spare], statistic - margin)
             stronger = reach(delays[args.critical_spare], statistic - margin)
-            if standard >= args.lattice_distance:
+            if standard >= lattice:
                 group_reach[group] = standard
                 served_by[group] = "any"
             else:
@@ -273,6 +296,20 @@ def main():
         unserved = [group for group in CRITICAL if group_reach[group] <= 0]
         if unserved:
             print(f"critical: no spare reaches the {', '.join(unserved)} logic")
+        # A logic that no spare reaches here keeps the earlier table's groups, so that it still has spares beside
+        # it; a change there is then timed before it is made.
+        kept = {}
+        if args.keep_from and unserved:
+            earlier = read_tcl_table(args.keep_from)
+            for group in unserved:
+                key = f"spare_reach({group})"
+                if key not in earlier or f"spare_served_by({group})" not in earlier:
+                    raise ReachError(f"{args.keep_from}: no reach for the {group} logic")
+                group_reach[group] = float(earlier[key])
+                served_by[group] = earlier[f"spare_served_by({group})"]
+                kept[group] = args.keep_from
+                print(f"critical {group}: keeps {group_reach[group]:.0f} um and {served_by[group]} groups "
+                      f"from {args.keep_from}")
 
         # TABLE
         def pairs(spare):
@@ -283,6 +320,8 @@ def main():
         for area, result in results.items():
             lines.append(f"set spare_reach({area}) {result['reach']:.0f}")
         for group, distance in group_reach.items():
+            if group in kept:
+                lines.append(f"# the {group} logic has no reach here and keeps that of {kept[group]}")
             lines.append(f"set spare_reach({group}) {distance:.0f}")
             lines.append(f"set spare_served_by({group}) {served_by[group]}")
         lines.append("set spare_critical_registers {" + " ".join(f"{group} {{{pattern}}}" for group, pattern in cones)
