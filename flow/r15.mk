@@ -23,9 +23,9 @@ $(R15_DIR)/$(1).odb: $(R15_DIR)/$(1).stamp
 endef
 
 $(eval $(call r15_stage,floorplan,$(R15_NETLIST)))
-$(eval $(call r15_stage,spare,$(R15_DIR)/floorplan.odb flow/cfr_r13/spare_reach.tcl))
+$(eval $(call r15_stage,spare,$(R15_DIR)/floorplan.odb flow/cfr_r15/spare_reach.tcl))
 $(eval $(call r15_stage,gplace,$(R15_DIR)/spare.odb))
-$(eval $(call r15_stage,critical,$(R15_DIR)/gplace.odb flow/cfr_r13/spare_reach.tcl))
+$(eval $(call r15_stage,critical,$(R15_DIR)/gplace.odb flow/cfr_r15/spare_reach.tcl))
 $(eval $(call r15_stage,place,$(R15_DIR)/critical.odb))
 $(eval $(call r15_stage,cts,$(R15_DIR)/place.odb))
 $(eval $(call r15_stage,route,$(R15_DIR)/cts.odb))
@@ -93,10 +93,10 @@ r15-regions: $(R15_DIR)/gplace.odb scripts/region_util.py
 	    --settings flow/cfr/settings.tcl
 
 # The spare check reads the plan that the spare stage wrote and the reach that the specification derives.
-r15-check-spares: $(R15_DIR)/final.def $(R15_DIR)/spares.txt flow/cfr_r13/spare_reach.tcl \
+r15-check-spares: $(R15_DIR)/final.def $(R15_DIR)/spares.txt flow/cfr_r15/spare_reach.tcl \
         flow/cfr_r15/settings.tcl scripts/check_spares.py $(OWN_PENDING)
 	$(PYTHON) scripts/check_spares.py --def $(R15_DIR)/final.def --plan $(R15_DIR)/spares.txt \
-	    --reach flow/cfr_r13/spare_reach.tcl --settings flow/cfr_r15/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --reach flow/cfr_r15/spare_reach.tcl --settings flow/cfr_r15/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --listed $(OWN_PENDING) --listed-prefix r15-spare:
 
 r15-check-floorplan: $(R15_DIR)/final.def $(R15_DIR)/scan_chains.txt $(R15_DIR)/spares.txt scripts/check_floorplan.py \
@@ -144,9 +144,11 @@ $(R15_DIR)/spares.png: $(R15_DIR)/final.def $(R15_DIR)/spares.txt scripts/layout
 r15-spare-picture: $(R15_DIR)/spares.png
 
 # SPARE REACH
-# The reach of a metal fix by area, derived again from release 1.5's routed layout and its sign-off timing, at the
-# +0.30 ns goal and at sign-off's own limit. It runs only when asked for, after release 1.5's sign-off, and writes
-# into the build folder; the layout keeps release 1.3's plan until a second pass takes the new reach.
+# The reach of a metal fix by area, derived again from release 1.5's routed layout and its sign-off timing, at sign-off's
+# own limit (into the build folder) and at the +0.30 ns goal. The goal's table is flow/cfr_r15/spare_reach.tcl, from
+# which release 1.5's spare and critical stages place their groups; a logic that no spare reaches at the goal keeps
+# release 1.3's groups. It runs only when asked for, after a sign-off of release 1.5, and the table is committed with
+# the layout that it came from named in its first line.
 R15_REACH_DIR = $(BUILD)/cfr_r15/reach
 R15_REACH_SLACK = $(BUILD)/signoff/cfr_r15/timing/func/ss_100C_1v60/sta.tsv
 R15_REACH_ENV = $(LAYOUT_ENV) BUILD_DIR='$(R15_DIR)' REACH_DIR='$(R15_REACH_DIR)'
@@ -165,6 +167,7 @@ r15-spare-reach: $(R15_DIR)/final.odb $(R15_DIR)/final_slow.spef scripts/spare_r
 	    > $(R15_REACH_DIR)/report.txt
 	$(PYTHON) scripts/spare_reach.py --folder $(R15_REACH_DIR) --limits signoff/cfr_r15.limits.toml \
 	    --lattice-distance $(R13_LATTICE_DISTANCE) --signoff-slack $(R15_REACH_SLACK) --source $(R15_DIR)/final.odb \
-	    --rule r15-spare-reach --out $(R15_REACH_DIR)/spare_reach_goal.tcl > $(R15_REACH_DIR)/report_goal.txt
+	    --keep-from flow/cfr_r13/spare_reach.tcl --rule r15-spare-reach --out flow/cfr_r15/spare_reach.tcl \
+	    > $(R15_REACH_DIR)/report_goal.txt
 	grep -h '^reach:' $(R15_REACH_DIR)/cells.log $(R15_REACH_DIR)/fix.log
 	cat $(R15_REACH_DIR)/report_goal.txt

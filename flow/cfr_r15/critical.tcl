@@ -1,2 +1,2 @@
 source [file join [file dirname [info script]] stage.tcl]
-run_r13_stage critical
+run_r13_stage critical {{source $flow_dir/cfr_r13/spare_reach.tcl} {source $flow_dir/cfr_r15/spare_reach.tcl}}

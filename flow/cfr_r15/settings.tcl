@@ -13,6 +13,8 @@ set clock_long_net 400.0                 ;# um of tree net above which the stron
 set clock_strong_buffer sky130_fd_sc_hd__clkbuf_16
 
 # SPARE CELLS
-# The critical stage covers the generator sum logic of release 1.5's own first placement, which took 41 groups where
-# release 1.3's took 53 (1,712 cells within 51 um of a group, none left further).
-set spare_expected_groups {band 36 channel 20 side_gap 6 centre 80 critical 41}
+# The second spare pass: groups placed again from the reach at the +0.30 ns goal that release 1.5's first routed layout
+# gives (flow/cfr_r15/spare_reach.tcl, specification, Release 1.5). The centre's lattice closes to 100 um, the
+# channels take more groups, the register file takes critical groups of its own and the generator sum logic, which
+# has no reach at the goal, keeps release 1.3's groups beside it.
+set spare_expected_groups {band 36 channel 30 side_gap 6 centre 176 critical 72}
