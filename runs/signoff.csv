@@ -76,16 +76,16 @@ cfr_r14,timed_endpoints,96736
 cfr_r14,wire_length_um,4.76295e+06
 cfr_r15,bench_latency_cycles,584
 cfr_r15,bench_samples_per_cycle,2
-cfr_r15,cell_area_um2,1.27041e+06
+cfr_r15,cell_area_um2,1.28489e+06
 cfr_r15,core_area_um2,4.61053e+06
 cfr_r15,die_area_um2,4.65861e+06
-cfr_r15,excepted_endpoints,11718
+cfr_r15,excepted_endpoints,11724
 cfr_r15,exceptions,18
-cfr_r15,hold_slack_ns,0.097287
+cfr_r15,hold_slack_ns,0.113279
 cfr_r15,max_delays_ns,87.9018
 cfr_r15,period_ns,9.3006
-cfr_r15,power_mw,321.539
-cfr_r15,setup_slack_ns,0.617345
+cfr_r15,power_mw,325.987
+cfr_r15,setup_slack_ns,0.44115
 cfr_r15,synth_cells,89285
-cfr_r15,timed_endpoints,96763
-cfr_r15,wire_length_um,4.7724e+06
+cfr_r15,timed_endpoints,96766
+cfr_r15,wire_length_um,4.82514e+06
