@@ -1257,7 +1257,8 @@ Clock distribution of release 1.5
 Release 1.3's repeated trunk stays. Below it the tree builder works as in releases 1.2 and 1.3, with run 020's
 fixes made at the clock tree stage (``flow/cfr_r15/cts.tcl`` and ``clock.tcl``):
 
-- Tree nets longer than 400 um are driven by ``clkbuf_16`` as soon as the tree is built.
+- Tree nets longer than 400 um are driven by ``clkbuf_16`` as soon as the tree is built, and again after the
+  keep-out moves below, which lengthen the nets on either side of a moved buffer.
 - Buffers above the leaf level leave the south row's middle channel (x 1268.9 to 1369.4 um, up to 463.3 um) for its
   mouth on the centre side, and the band under stage 2's lane-0 table (x 1369.4 to 1849.2 um, up to 65.3 um) for the
   east channel. Leaf buffers stay at their registers.
@@ -1275,19 +1276,36 @@ that lost its buffer a new one beside its pin (``flow/cfr_r15/ports.tcl``).
 Spare cells
 ~~~~~~~~~~~
 
-The spare stages are release 1.3's, on release 1.5's first placement: the same lattice, band, channel and side-gap
-groups, and the critical stage's groups by the generator sum logic, which took 41 groups here (release 1.3: 53). At
-the +0.30 ns goal the sum logic has no reach at all on release 1.3's figures (0.241 ns of slack to spend against
-0.344 ns for a ``nand2_2`` fix at 0 um), so its groups stand by the logic, and a change there must be timed first on
-the routed layout, as release 1.4's was.
+The spare stages are release 1.3's: a line of groups along each band, groups down each channel, a column in each
+side gap, a lattice over the centre and critical groups where the first placement puts the logic that the lattice
+does not serve. Release 1.5 places them from its own reach at the +0.30 ns goal, in a second pass.
 
-``make r15-spare-reach`` derives the reach again from release 1.5's routed layout and sign-off's timing of it (run
-029). At the goal it is 280 um in the south band, 178 um in the north band, 272 um in the side gaps, 121 um in the
-channels and 112 um in the centre; 189 um (``nand2_1``) for the allocation logic, 102 to 130 um for the register
-file, and none for the sum logic. Against the plan's lattice of 145 um, 8,350 of the centre's 84,369 cells and 73
-of the channels' 3,059 lie beyond the reach at the goal, and the register file, which the goal's reach serves by
-critical groups, has none beside it. The groups of the centre, the channels and the register file must therefore
-be placed again in a second pass from this reach; release 1.5's layout does not have it yet.
+The first pass laid release 1.5 out with release 1.3's groups (183 of them, run 029). ``make r15-spare-reach``
+derived the reach again from that routed layout and sign-off's timing of it (run 030) and wrote it to
+``flow/cfr_r15/spare_reach.tcl``, from which the spare and critical stages now place the groups. At the goal the
+reach is 280 um in the south band, 178 um in the north band, 272 um in the side gaps, 121 um in the channels and
+112 um in the centre; 189 um (``nand2_1``) for the allocation logic and 102 um (``nand2_1``) or 130 um
+(``nand2_2``) for the register file. Where it changes from release 1.3's plan:
+
+- The centre's lattice closes from 145 um to 100 um (its reach less a group's 12 um spread): 176 groups where the
+  first pass had 80.
+- The channels take 30 groups (first pass 20), at their narrower reach.
+- The lattice then leaves a cell at most 112 um from a group, beyond the register file's 102 um with ``nand2_1``, so
+  the register file takes 17 critical groups of its own with ``nand2_2``, placed by its cells at the first placement.
+- The bands, side gaps and allocation logic reach further than before and keep their groups.
+
+The generator sum logic has no reach at the goal: 0.576 ns of slack at its 5th percentile less the 0.326 ns margin
+leaves 0.250 ns, under the 0.343 ns of a ``nand2_2`` fix at 0 um. It keeps release 1.3's reach at sign-off's limit
+(71 um) and its critical groups by the logic, 55 of them here; a change there must be timed first on the routed
+layout, as release 1.4's was.
+
+The second pass holds 320 groups and 5,760 spare cells (320 flops), against 183 and 3,294, and costs the layout
+0.18 ns of sign-off's setup slack (+0.617 to +0.441 ns) and 0.7 points of final utilization. On the final layout
+the spare check (``make r15-check-spares``) finds three misses, listed with their figures: five centre cells up to
+114.4 um from a group, 157 of the register file's later repair and antenna buffers beyond 130 um of its critical
+groups, and the sum logic's cells beyond 71 um, as in release 1.3. The reach itself moves with the layout that it is
+read from; it is derived once, from the first pass, and ``make r15-spare-reach`` run on the second pass would write
+a new table.
 
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
