@@ -36,7 +36,7 @@ DIMMING = 150                          # alpha of the black laid over the layout
 # in the plan, and a thin line runs from it to each of its cells, which shows a group spread along its rows.
 SPARE_MIXES = {
     "regular": ("LATTICE GROUPS ({groups})", (0, 210, 255), "square", 8),
-    "critical": ("GROUPS BY THE SUM LOGIC ({groups})", (255, 120, 30), "circle", 9),
+    "critical": ("CRITICAL GROUPS ({groups})", (255, 120, 30), "circle", 9),
 }
 AREA_KEY = "ROW AREAS ({areas})"
 AREA_COLOUR = (170, 170, 170)
