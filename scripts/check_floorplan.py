@@ -32,13 +32,34 @@ INVERTER = r"__(clk)?inv(lp)?_\d+$|__bufinv_\d+$"
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.failed = 0
+        self.listed = listed or {}
+        self.missed = set()
 
-    def item(self, group, ok, text):
+    def item(self, group, ok, text, key=None):
+        if not ok and key is not None and key in self.listed:
+            print(f"FAIL {group}: {text} (listed: {self.listed[key]})")
+            self.missed.add(key)
+            return
         print(f"{'PASS' if ok else 'FAIL'} {group}: {text}")
         if not ok:
             self.failed += 1
+
+
+def read_listed(path, prefix):
+    """Misses that stay on purpose: rows of the project's list that start with the prefix, with their reasons."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#") or not text.startswith(prefix):
+                continue
+            fields = text.split(None, 1)
+            if len(fields) < 2:
+                raise SystemExit(f"{path}:{number}: a listed miss needs a reason")
+            listed[fields[0][len(prefix):]] = fields[1]
+    return listed
 
 
 # CONNECTIVITY
@@ -112,7 +133,7 @@ def check_utilization(check, design, masters, settings):
     tolerance = min(float(settings["utilization_tolerance"]), LARGEST_TOLERANCE)
     check.item("utilization", abs(share - TARGET_UTILIZATION) <= tolerance,
                f"{share:.4f} ({cells:.0f} um2 of cells and taps over {rows:.0f} um2 of rows, "
-               f"target {TARGET_UTILIZATION} +- {tolerance})")
+               f"target {TARGET_UTILIZATION} +- {tolerance})", key="utilization")
 
 
 def check_keepouts(check, design, masters, macros):
@@ -343,9 +364,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spares", help="the spare stage's plan, whose flops stay out of the chains")
+    parser.add_argument("--listed", help="the project's list of misses that stay; only the utilization may be listed")
+    parser.add_argument("--listed-prefix", default="floorplan:", help="the prefix of this layout's rows in the list")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(read_listed(args.listed, args.listed_prefix) if args.listed else {})
     masters = read_lef(args.lef)
     settings = tcl_settings(args.settings)
     design = read_def(args.def_file, nets=True)
@@ -369,7 +392,10 @@ def main():
         check.item("inputs", bool(spares), f"{len(spares)} spare cells in {args.spares}")
     check_chains(check, design, masters, settings, args.chains, spares)
     check_layers(check, design)
-    print(f"{check.failed} failed")
+    for key in sorted(set(check.listed) - check.missed):
+        print(f"NOTE {key}: listed as a miss, but it passed")
+    listed = f", listed: {', '.join(sorted(check.missed))}" if check.missed else ""
+    print(f"{check.failed} failed{listed}")
     return 1 if check.failed else 0
 
 
