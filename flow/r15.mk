@@ -103,7 +103,7 @@ r15-check-floorplan: $(R15_DIR)/final.def $(R15_DIR)/scan_chains.txt $(R15_DIR)/
         r15-check-trunk r15-check-spares
 	$(PYTHON) scripts/check_floorplan.py --def $(R15_DIR)/final.def --util-def $(R15_DIR)/gplace.def \
 	    --chains $(R15_DIR)/scan_chains.txt $(addprefix --lef ,$(LAYOUT_LEFS)) --settings flow/cfr/settings.tcl \
-	    --spares $(R15_DIR)/spares.txt
+	    --spares $(R15_DIR)/spares.txt --listed $(OWN_PENDING) --listed-prefix r15-floorplan:
 
 # Release 1.5 replaces release 1.4 at the chip: its abstract may differ only in the obstructions.
 r15-compare-lef: $(R15_HANDOFF)/cfr.lef $(R14_HANDOFF)/cfr.lef scripts/compare_lef.py
