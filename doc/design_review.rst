@@ -410,16 +410,17 @@ its runs are described in the verification notes.
      - Release 1.5's locked power goal and IR drop are taken from stage 2's enable to the end of the run. Release 1.4
        was split over both spans before the release 1.5 patch was written (340.1 mW in the window against 310.2 mW
        over the run), and each gate's figure is the window's.
-     - run 025 (split), ``cfr_r15`` sign-off's power and IR over the window (run 029)
+     - run 025 (split), ``cfr_r15`` sign-off's power and IR over the window (runs 029 and 031)
    * - DR-29
      - medium
      - With no clock cell in the south row's middle channel or the band under stage 2's lane-0 table, the registers
        along that table would hang on 450 to 930 um of leaf wire.
      - Only buffers above the leaf level are moved out, to the channel's mouth and the east channel; leaf buffers and
-       the port gates stand at their loads. After the move three tree nets are driven from the channel (70 registers
-       below them in the signed-off layout, against release 1.4's 14 nets and 1,586 registers), and routing adds
-       0.107 ns to them against 0.148 ns to the rest.
-     - run 027 (per-sink tables of each trial), sign-off's clock check (run 029)
+       the port gates stand at their loads. After the move three tree nets are driven from the channel (63 registers
+       below them in the signed-off layout, against release 1.4's 14 nets and 1,586 registers), and routing and the
+       ECO rounds add 0.038 ns to them against 0.048 ns to the rest.
+     - run 027 (per-sink tables of each trial), run 031 (per-sink tables of the signed-off layout), sign-off's clock
+       check (run 031)
    * - DR-30
      - medium
      - The generator sum register holds zero while no generator is busy only because it loads zero, so gated by the
@@ -429,22 +430,23 @@ its runs are described in the verification notes.
        with the widened enable it passes; no gate was added for it, since it loads in most of the window's cycles.
        Enable proofs on release 1.5's RTL and 44 mutants of the change, all caught, hold the enables to the plan.
      - ``make r15-gate-proofs``, ``make r15-enable-proofs``, ``make r15-mutants`` (run 026, in CI), the release 1.4
-       bench on every netlist (run 029)
+       bench on every netlist (runs 029 and 031)
    * - DR-31
      - medium
      - The clock targets conflict and had no order, and the offset target follows from an insertion that the plan
        lets miss.
      - The targets yield in the stated order. Skew and branches were judged first in each trial, tree slew next;
        the offset is reported beside 0.092 times the insertion reached and listed with it.
-     - ``make r15-clock`` on the final layout, run 027
+     - ``make r15-clock`` on the final layout, runs 027, 030 and 031
    * - DR-32
      - medium
      - At the +0.30 ns goal the generator sum logic has less slack than a ``nand2_2`` fix takes, so no spare group can
        be within reach of it.
-     - The sum logic is named as an area with no reach at the goal, its groups stand by the logic as in release 1.3,
-       and the specification says that a change there is timed first on the routed layout.
-     - the spare check on release 1.5 (run 029); the reach derived again on release 1.5's first routed layout (see
-       the release notes for what is open)
+     - The sum logic is named as an area with no reach at the goal; it keeps release 1.3's reach and its groups stand
+       by the logic, and the specification says that a change there is timed first on the routed layout. The other
+       areas' groups were placed again from the reach at the goal derived on release 1.5's first routed layout.
+     - ``make r15-spare-reach`` and the second spare pass (run 030), the spare check on the signed-off layout (run
+       031, three misses listed)
    * - R8-1
      - low
      - The README, release notes and specification gave releases 1.2 to 1.4's power as a whole-run figure without

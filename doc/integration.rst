@@ -138,25 +138,27 @@ Release 1.5
 Release 1.5 is release 1.4's function laid out again for a full mask set, with clock gates on the pulse-table ports
 and the register port and a rebuilt clock tree. ``make r15-handoff`` builds the views into ``build/cfr_r15/handoff/``
 and checks them with the supply labels, ``make r15-handoff-report`` prints their figures, and ``make
-r15-compare-lef`` holds its LEF to release 1.4's. Read from the views of the layout that run 029 signed off:
+r15-compare-lef`` holds its LEF to release 1.4's. Read from the views of the layout that run 031 signed off (the
+second spare pass):
 
 - The outline, the pins and their order, the supply straps and feed points, the supply pin shapes and their labels,
   and the SDC are release 1.4's. The LEF's obstructions and the pins' antenna figures differ.
-- All base layers change, so the chip takes a full mask set. The netlists hold fourteen new clock gates, and the
-  nine scan chains hold the same 21,956 flops in another order, so release 1.5's chain file replaces release 1.4's.
-- The clock insertion drops, and the chip's clock tree must be balanced again: mean register latency 4.501 / 2.477
-  / 1.636 ns for ``core_clk`` at the slow, typical and fast corners (release 1.4: 5.441 / 2.991 / 1.982) and 2.429
-  / 1.328 / 0.869 ns for ``reg_clk`` (release 1.4: 2.113 / 1.171 / 0.779). With a chip tree balanced to release
-  1.4, the block's registers would take ``core_clk`` about 0.94 ns before the chip's own at the slow corner, and
-  ``reg_clk`` about 0.31 ns after.
+- All base layers change, so the chip takes a full mask set. The netlists hold fourteen new clock gates and 5,760
+  spare cells in 320 groups (release 1.4: 3,510 in 195), and the nine scan chains hold the same 21,956 flops in
+  another order, so release 1.5's chain file replaces release 1.4's. The 320 spare flops stay out of the chains.
+- The clock insertion drops, and the chip's clock tree must be balanced again: mean register latency 4.760 / 2.627
+  / 1.750 ns for ``core_clk`` at the slow, typical and fast corners (release 1.4: 5.441 / 2.991 / 1.982) and 2.285
+  / 1.249 / 0.826 ns for ``reg_clk`` (release 1.4: 2.113 / 1.171 / 0.779). With a chip tree balanced to release
+  1.4, the block's registers would take ``core_clk`` about 0.68 ns before the chip's own at the slow corner, and
+  ``reg_clk`` about 0.17 ns after.
 - Every port group keeps positive slack at every corner in the views. ``reg_req`` now feeds the holding registers'
-  gate and uses 7.39 of its 10 ns budget at the slow corner (2.61 ns of slack); ``cap_out_data`` has the least setup
-  slack of the core ports, +0.734 ns.
+  gate and uses 7.12 of its 10 ns budget at the slow corner (2.88 ns of slack); ``cap_out_data`` has the least setup
+  slack of the core ports, +1.050 ns, and ``reg_addr`` the least hold slack at the fast corner, +0.110 ns.
 
 What the chip must redo: the clock balance to the new insertion, the timing of its paths to and from the block on
-the new views, the scan chain order from the new chain file, and its power figure. The block draws 321.5 mW over
-the workload's stretch in which both stages run (run 029), against release 1.4's 340.1 mW over the same stretch;
-its static drop there is 0.43% on VPWR.
+the new views, the scan chain order from the new chain file, and its power figure. The block draws 326.0 mW over
+the workload's stretch in which both stages run (run 031), against release 1.4's 340.1 mW over the same stretch;
+its static drop there is 0.44% on VPWR.
 
 Release 1.4
 -----------

@@ -5,13 +5,13 @@ Release 1.5
 -----------
 
 Release 1.5 is release 1.4's function laid out again for a full mask set, with clock gates added where full
-operation leaves clocks idle and the clock tree rebuilt. Function, registers and interface are release 1.4's, cycle
-for cycle: the release 1.4 testbench and model pass unchanged on its RTL and netlists. The block is a drop-in for
-release 1.4 with the same outline, pins, pin order, met5 supply pins, macro places and supply grid; its timing views,
-clock insertion and power change (integration notes). Releases 1.0 to 1.4 still build and sign off from their own
-scripts. Release 1.5 is still in work: its layout passed sign-off's record run with ``SIGNOFF OPEN cfr_r15``, 30
-passed and open only on its listed power goal (run 029), but it has no release commit, and ``make signoff`` from a
-clean checkout has not been run with it.
+operation leaves clocks idle, the clock tree rebuilt and the spare groups placed again for the +0.30 ns goal.
+Function, registers and interface are release 1.4's, cycle for cycle: the release 1.4 testbench and model pass
+unchanged on its RTL and netlists. The block is a drop-in for release 1.4 with the same outline, pins, pin order, met5
+supply pins, macro places and supply grid; its timing views, clock insertion and power change (integration notes).
+Releases 1.0 to 1.4 still build and sign off from their own scripts. Release 1.5's layout passed sign-off's record
+run with ``SIGNOFF OPEN cfr_r15``, 30 passed and open only on its listed power goal (run 031); run 032 gives
+``make signoff`` from a clean checkout.
 
 What changed:
 
@@ -20,60 +20,76 @@ What changed:
   so chip select alone saved nothing. The register port's holding and read data registers (77 flops on ``reg_clk``)
   are gated by the handshake's acceptance and response. Every enable was proved on release 1.4's RTL before it was
   taken (run 026), and the generator sum register, which loads zero rather than holding it, was left ungated.
-- The clock tree below release 1.3's trunk is built with ``clkbuf_16`` on every tree net over 400 um and with no
-  buffer above the leaf level in the south row's middle channel or under stage 2's lane-0 table. Leaf splits on the
-  routed layout move registers only, and early gated branches are balanced again on the first extraction (run 027).
+- The clock tree below release 1.3's trunk is built with ``clkbuf_16`` on every tree net over 400 um, also after the
+  keep-out moves, and with no buffer above the leaf level in the south row's middle channel or under stage 2's lane-0
+  table. Leaf splits on the routed layout move registers only, and early gated branches are balanced again on the
+  first extraction (runs 027, 030).
+- The spare groups are placed from release 1.5's own reach at the goal (run 030): a 100 um lattice over the centre,
+  more channel groups and critical groups by the register file, 320 groups and 5,760 cells against release 1.4's 195
+  and 3,510. The generator sum logic has no reach at the goal and keeps release 1.3's groups beside it (DR-32).
 - Power is judged over the workload's stretch in which both stages run (from stage 2's enable at edge 12,866 of
   15,000), where earlier releases were judged over the whole run.
 
-.. list-table:: Release 1.5 against release 1.4 (sign-off runs 029 and 024)
+.. list-table:: Release 1.5 against release 1.4 (sign-off runs 031 and 024; release 1.5's first spare pass, run 029)
    :header-rows: 1
 
    * - figure
      - release 1.4
      - release 1.5
+     - first pass
    * - power with both stages running, tt (of it clock network)
      - 340.1 mW (47.5 mW)
-     - 321.5 mW (44.9 mW) (listed)
+     - 326.0 mW (49.3 mW) (listed)
+     - 321.5 mW (44.9 mW)
    * - power over the whole workload run, tt
      - 310.2 mW
      - not measured
+     - not measured
    * - setup slack, func, ss
      - +0.427 ns
+     - +0.441 ns
      - +0.617 ns
    * - hold slack, func, ff
      - +0.117 ns
+     - +0.113 ns
      - +0.097 ns
    * - register skew, insertion and levels at ss (without derates)
      - 0.776 ns, 6.180 ns, 15
+     - 0.475 ns, 5.278 ns, 16
      - 0.421 ns, 4.958 ns, 12
    * - gated branches against their reference, ss
      - up to 0.329 ns
-     - 36 of 43 within 0.10 ns, seven 0.101 to 0.174 ns late
+     - 35 of 43 within 0.10 ns, eight off by 0.100 to 0.262 ns
+     - 36 of 43 within, seven 0.101 to 0.174 ns late
    * - slowest clock tree pin at ss, derated offset
      - 0.472 ns, 0.821 ns
+     - 0.497 ns, 0.544 ns
      - 0.484 ns, 0.586 ns
-   * - IR drop, VPWR (over the window)
+   * - IR drop, VPWR
      - 0.43% (whole run)
-     - 0.43%
+     - 0.44% (both stages running)
+     - 0.43% (both stages running)
 
 Open after release 1.5, each listed with its figure:
 
-- Power over the window is 321.5 mW against 300 mW (``signoff/pending``). The port gates took 16 mW out; the
+- Power over the window is 326.0 mW against 300 mW (``signoff/pending``). The port gates took 16 mW out; the
   registers' clock pins and the data path load in every cycle of full operation, the setting copies (4.65 mW in
   the window) have no enable in the RTL, and 68 mW of SRAM power is fixed.
-- The clock misses (``r15-clock`` in ``signoff/own_pending``): 0.421 ns of register skew against 0.35, seven gated
-  branches late by 0.101 to 0.174 ns at the slow corner, 0.484 ns at the slowest tree pin, 4.96 ns of insertion and
-  0.586 ns of derated offset (0.092 x 4.96 = 0.46 ns), and clock power 44.9 mW with both stages running against 38 mW. Levels meet the target (12).
-  One port buffer added at placement moved the tree builder's skew from 0.370 to 0.421 ns (run 027), so the skew
-  target needs a structural fix.
-- Spare groups follow release 1.3's plan. The reach at the +0.30 ns goal, derived again on release 1.5's routed
-  layout (``make r15-spare-reach``), is 112 um in the centre, 121 um in the channels and 102 to 130 um for the
-  register file, against the plan's 145 um lattice: 8,350 centre cells, 73 channel cells and the register file lie
-  beyond it, so the groups must be placed again in a second pass. The generator sum logic has no reach at the goal
-  (DR-32); its groups stand by the logic, and a change there is timed first.
-- Three regions of the rows start above 60% at the first placement (centre 61.4%, south ends 62.5% and 63.0%;
-  release 1.3: four, up to 62.3%).
+- The clock misses (``r15-clock`` in ``signoff/own_pending``): 0.475 ns of register skew against 0.35, eight gated
+  branches 0.100 to 0.262 ns off at the slow corner and one at the fast, 0.497 ns at the slowest tree pin, 16 levels
+  against 12, 5.28 ns of insertion against 3.8, 0.544 ns of derated offset (0.092 x 5.28 = 0.49 ns), and 49.3 mW of
+  clock power with both stages running against 38 mW. On the first spare pass's placement the same flow gave 12
+  levels, 0.421 ns of skew and 44.9 mW; on run 027's other placements 16 levels and 0.370 to 0.471 ns. The tree
+  builder's result moves with the placement more than the trials' settings moved it, so the clock targets need a
+  structural change that was not found: two tried on the second pass (spare flops hung on the tree after it was
+  built, slow upper nets split in two) made it worse and were dropped (run 030).
+- The second spare pass costs 0.18 ns of setup slack, 4.5 mW and a starting utilization of 0.5753 against the
+  floorplan's 0.56 +- 0.015 (listed under ``r15-floorplan``). Its spare check lists five centre cells 2.4 um beyond
+  the 112 um reach, 157 repair and antenna buffers of the register file's cone beyond its critical groups, and the
+  sum logic's cells beyond 71 um; the sum logic has no reach at the goal (DR-32), so a change there is timed first.
+- Three regions of the rows start above 60% at the first placement (centre 61.9%, south ends 62.1% and 63.3%).
+  The regions that take logic hold 60.7% of their rows on average, so on release 1.4's outline no placement keeps
+  all of them under 60%.
 - The trunk's port leg on met3 against its direction (``r15-trunk``), as releases 1.2 to 1.4.
 
 Release 1.4

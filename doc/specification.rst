@@ -1194,20 +1194,22 @@ Where each milliwatt comes from, over the window:
      - measured
    * - pulse-table port clocks gated by their selects
      - 16.4 mW, the idle share of the twelve ports
-     - macros 116.52 to 100.17 mW, 16.35 mW (run 029)
+     - macros 116.52 to 100.18 mW, 16.34 mW (run 031)
    * - register port's holding and read data registers gated
      - 0.15 mW
-     - within the registers' 115.46 to 115.52 mW, which the new placement moves by more
+     - within the registers' 115.46 to 116.80 mW, which the new placement and the spare flops move by more
    * - clock tree rebuilt (strong drivers on long nets, fewer buffers in the channel)
      - a few mW; the leaf level, which the flops' clock pins load, stays
-     - clock network 47.52 to 44.89 mW, 2.6 mW
+     - nothing: clock network 47.52 to 49.25 mW with the second spare pass's 16-level tree (44.89 mW with the
+       first pass's 12 levels)
    * - setting copies (4.65 mW with the other holding groups)
      - not taken: the RTL has no enable for them, and an enable made from a comparison is new logic
      -
 
-That leaves release 1.5 about 20 mW over the goal on the window. It takes 321.5 mW there (run 029: registers 115.5,
-combinational 61.0, clock network 44.9, macros 100.2 mW). The registers' clock pins and the data path load on every
-cycle of full operation, so the goal is listed with its figure.
+That leaves release 1.5 about 26 mW over the goal on the window. It takes 326.0 mW there (run 031: registers 116.8,
+combinational 59.8, clock network 49.3, macros 100.2 mW; the first spare pass took 321.5 mW, run 029). The
+registers' clock pins and the data path load on every cycle of full operation, so the goal is listed with its
+figure.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1310,7 +1312,8 @@ a new table.
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In the order in which they yield (DR-31); release 1.4 in brackets, release 1.5 from run 029.
+In the order in which they yield (DR-31); release 1.4 in brackets, release 1.5 from run 031 (the first spare pass,
+run 029, in the last column).
 
 .. list-table::
    :header-rows: 1
@@ -1319,39 +1322,50 @@ In the order in which they yield (DR-31); release 1.4 in brackets, release 1.5 f
      - target
      - release 1.5
      - held by
+     - first pass
    * - register skew, ss
      - at most 0.35 ns (0.776)
-     - 0.421 ns (listed)
+     - 0.475 ns (listed)
      - ``make r15-clock``
+     - 0.421 ns
    * - gated branches against their reference, ss and ff
      - within 0.10 ns (0.329)
-     - 36 of 43 within at ss, seven 0.101 to 0.174 ns late (listed); all within at ff
+     - 35 of 43 within at ss, eight off by 0.100 to 0.262 ns; one 0.115 ns late at ff (listed)
      - ``make r15-clock``
+     - seven 0.101 to 0.174 ns late at ss
    * - clock slew at every tree pin, ss
      - at most 0.30 ns (0.472)
-     - 0.484 ns (listed)
+     - 0.497 ns (listed)
      - ``make r15-clock``
+     - 0.484 ns
    * - clock power with both stages running, tt
-     - at most 38 mW (41.8 over the whole run)
-     - 44.9 mW (listed)
+     - at most 38 mW (41.8 over the whole run, 47.5 with both stages running)
+     - 49.3 mW (listed)
      - ``make r15-clock`` on sign-off's figure
+     - 44.9 mW
    * - levels, insertion at ss
      - at most 12 and 3.8 ns (15, 6.18)
-     - 12 (met), 4.958 ns (listed)
+     - 16, 5.278 ns (listed)
      - ``make r15-clock``
+     - 12, 4.958 ns
    * - derated offset, setup at ss
      - at most 0.35 ns (0.821), beside 0.092 x insertion
-     - 0.586 ns against 0.46 ns (listed)
+     - 0.544 ns against 0.49 ns (listed)
      - ``make r15-clock``
+     - 0.586 ns
    * - power with both stages running, tt
      - at most 300 mW (340.1)
-     - 321.5 mW (listed)
+     - 326.0 mW (listed)
      - sign-off's goals of ``cfr_r15``
+     - 321.5 mW
    * - setup slack, ss
      - at least +0.30 ns (+0.427)
-     - +0.617 ns
+     - +0.441 ns
      - sign-off's goals of ``cfr_r15``
+     - +0.617 ns
    * - regions at the first placement
      - none above 60%
-     - three: centre 61.4%, south ends 62.5% and 63.0%
+     - three: centre 61.9%, south ends 62.1% and 63.3%; the regions that take logic hold 60.7% of their rows on
+       average (run 030)
      - ``make r15-regions`` (not a failing check)
+     - three, up to 63.0%

@@ -345,3 +345,26 @@ that decided something stands beside this table.
      - 105,347
      - 1.27
      - :doc:`029-release-1-5-record`
+   * - 030
+     - 4fd370c (reach), cdefac1 (second pass)
+     - release 1.5: spare reach at the goal on the first pass, second spare pass and two clock trials, floorplan to
+       the final stage
+     - +0.441 (sign-off, second pass)
+     - 0.0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`030-spare-second-pass-r15`
+   * - 031
+     - cdefac1
+     - release 1.5 second pass: whole sign-off of ``cfr_r15`` with --record (OPEN on the listed power goal)
+     - +0.441 (sign-off)
+     - 0.0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`031-release-1-5-second-pass-record`
