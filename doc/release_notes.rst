@@ -85,8 +85,9 @@ Open after release 1.5, each listed with its figure:
   built, slow upper nets split in two) made it worse and were dropped (run 030).
 - The second spare pass costs 0.18 ns of setup slack, 4.5 mW and a starting utilization of 0.5753 against the
   floorplan's 0.56 +- 0.015 (listed under ``r15-floorplan``). Its spare check lists five centre cells 2.4 um beyond
-  the 112 um reach, 157 repair and antenna buffers of the register file's cone beyond its critical groups, and the
-  sum logic's cells beyond 71 um; the sum logic has no reach at the goal (DR-32), so a change there is timed first.
+  the 112 um reach, 157 cells of the register file's cone beyond its critical groups (143 of them repair and antenna
+  buffers added later), and the sum logic's cells beyond 71 um; the sum logic has no reach at the goal (DR-32), so a
+  change there is timed first.
 - Three regions of the rows start above 60% at the first placement (centre 61.9%, south ends 62.1% and 63.3%).
   The regions that take logic hold 60.7% of their rows on average, so on release 1.4's outline no placement keeps
   all of them under 60%.

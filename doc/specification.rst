@@ -1294,7 +1294,9 @@ reach is 280 um in the south band, 178 um in the north band, 272 um in the side 
 - The channels take 30 groups (first pass 20), at their narrower reach.
 - The lattice then leaves a cell at most 112 um from a group, beyond the register file's 102 um with ``nand2_1``, so
   the register file takes 17 critical groups of its own with ``nand2_2``, placed by its cells at the first placement.
-- The bands, side gaps and allocation logic reach further than before and keep their groups.
+- The bands and side gaps keep their groups, which at the plan's 145 um pitch already lie within their reach (the
+  north band's 178 um is shorter than release 1.3's 209 um, the others longer), and the allocation logic stays with
+  the lattice.
 
 The generator sum logic has no reach at the goal: 0.576 ns of slack at its 5th percentile less the 0.326 ns margin
 leaves 0.250 ns, under the 0.343 ns of a ``nand2_2`` fix at 0 um. It keeps release 1.3's reach at sign-off's limit
@@ -1302,10 +1304,11 @@ leaves 0.250 ns, under the 0.343 ns of a ``nand2_2`` fix at 0 um. It keeps relea
 layout, as release 1.4's was.
 
 The second pass holds 320 groups and 5,760 spare cells (320 flops), against 183 and 3,294, and costs the layout
-0.18 ns of sign-off's setup slack (+0.617 to +0.441 ns) and 0.7 points of final utilization. On the final layout
-the spare check (``make r15-check-spares``) finds three misses, listed with their figures: five centre cells up to
-114.4 um from a group, 157 of the register file's later repair and antenna buffers beyond 130 um of its critical
-groups, and the sum logic's cells beyond 71 um, as in release 1.3. The reach itself moves with the layout that it is
+0.18 ns of sign-off's setup slack (+0.617 to +0.441 ns) and 0.7 points of final utilization; it starts at 0.5753,
+above the floorplan's 0.56 +- 0.015, which the floorplan check lists. On the final layout the spare check (``make
+r15-check-spares``) finds three misses, listed with their figures: five centre cells up to 114.4 um from a group,
+157 of the register file's cone cells beyond 130 um of its critical groups (143 of them repair and antenna buffers
+added after the groups were placed), and the sum logic's cells beyond 71 um, as in release 1.3. The reach itself moves with the layout that it is
 read from; it is derived once, from the first pass, and ``make r15-spare-reach`` run on the second pass would write
 a new table.
 
