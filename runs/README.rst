@@ -368,3 +368,14 @@ that decided something stands beside this table.
      - 107,166
      - 1.28
      - :doc:`031-release-1-5-second-pass-record`
+   * - 032
+     - 0c93551
+     - clean checkout: ``make signoff`` of releases 1.0 to 1.5 and CI
+     - +0.441 (sign-off, release 1.5)
+     - 0.0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`032-clean-checkout-r15`
