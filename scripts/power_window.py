@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Splits release 1.4's power over the workload's window in which both stages run, beside the whole run."""
+"""Splits a release's power over the workload's window in which both stages run, beside the whole run."""
 import argparse
 import collections
 import math
