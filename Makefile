@@ -173,30 +173,57 @@ signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 	$(MAKE) --no-print-directory r12-clock eco1-clock r13-clock r14-clock r15-clock
 
 # CI
-# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. Release 1.0's,
-# 1.2's, 1.3's and 1.5's layouts run side by side, each on its own share of the cores.
-CI_STEPS = check-tools signoff-ci synth synth-ihp eco1-synth ci-layouts $(CI_LAYOUT) early equiv checks handoff \
-    eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan \
-    r12-signoff-ci r12-early r12-equiv r12-check-floorplan \
-    r13-signoff-ci r13-early r13-equiv r13-check-floorplan \
-    r14-signoff-ci r14-mutants r14-route r14-early r14-final r14-equiv r14-check-floorplan \
-    r15-signoff-ci r15-gate-proofs r15-enable-proofs r15-mutants r15-early r15-equiv r15-check-floorplan
+# Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. The steps run in
+# lanes. The first synthesizes, writes the patched source copies and their bench cases, and lays out release 1.0's,
+# 1.2's, 1.3's and 1.5's designs side by side, each on its own share of the cores; the lane check and sign-off's own
+# checks of release 1.0, which need only the sources, run beside it. The other lanes then run side by side, each a
+# release's steps in their own order. No two lanes may build the same file: scripts/ci_lanes.py fails where, from an
+# empty build folder, the commands that two lanes' steps would run (make -n), less those of the first lane, share one.
+CI_FIRST = check-tools synth synth-ihp eco1-synth ci-sources ci-layouts
+CI_BESIDE_FIRST = ci-lanes signoff-ci
+CI_LANE_r10 = $(CI_LAYOUT) early equiv checks handoff
+CI_LANE_r11 = eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan
+CI_LANE_r12 = r12-signoff-ci r12-early r12-equiv r12-check-floorplan
+CI_LANE_r13 = r13-signoff-ci r13-early r13-equiv r13-check-floorplan
+CI_LANE_r14 = r14-signoff-ci r14-mutants
+CI_LANE_r14_layout = r14-route r14-early r14-final r14-equiv r14-check-floorplan
+CI_LANE_r15 = r15-signoff-ci r15-gate-proofs r15-enable-proofs r15-mutants
+CI_LANE_r15_layout = r15-early r15-equiv r15-check-floorplan
+CI_LANES = r10 r11 r12 r13 r14 r14_layout r15 r15_layout
+CI_STEPS = $(CI_FIRST) $(CI_BESIDE_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LAYOUT_THREADS = 4
 
-.PHONY: ci-layouts
+.PHONY: ci-lanes ci-sources ci-layouts
+ci-lanes: scripts/ci_lanes.py
+	$(PYTHON) scripts/ci_lanes.py --jobs 4
+
+ci-sources: eco1-sources eco1-cases r14-sources r14-cases r15-sources r15-cases
+
 ci-layouts:
 	$(MAKE) --no-print-directory -j4 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
 	    $(R13_DIR)/final.odb $(R15_DIR)/final.odb
 
+# ci_lane STEPS: runs the steps in order, each into its own log, and adds a line a step to the results.
+define ci_lane
+for step in $(1); do \
+    started=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=PASS; \
+    else result=FAIL; tail -30 $(BUILD)/ci/$$step.log; fi; \
+    echo "$$result $$step $$(( $$(date +%s) - started )) s" | tee -a $(BUILD)/ci/results.txt; \
+done
+endef
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@: > $(BUILD)/ci/results.txt
-	@for step in $(CI_STEPS); do \
-	    started=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=PASS; \
-	    else result=FAIL; tail -30 $(BUILD)/ci/$$step.log; fi; \
-	    echo "$$result $$step $$(( $$(date +%s) - started )) s" | tee -a $(BUILD)/ci/results.txt; \
-	done
+	@ci_started=$$(date +%s); \
+	    { $(call ci_lane,$(CI_BESIDE_FIRST)) } & \
+	    { $(call ci_lane,$(CI_FIRST)) }; \
+	    $(foreach lane,$(CI_LANES),{ $(call ci_lane,$(CI_LANE_$(lane))) } & ) \
+	    wait; \
+	    echo "steps took $$(( $$(date +%s) - ci_started )) s"
+	@test "$$(wc -l < $(BUILD)/ci/results.txt)" -eq $(words $(CI_STEPS)) || \
+	    { echo "FAIL ci: $(words $(CI_STEPS)) steps, $$(wc -l < $(BUILD)/ci/results.txt) results"; exit 1; }
 	@passed=$$(grep -c '^PASS' $(BUILD)/ci/results.txt); failed=$$(grep -c '^FAIL' $(BUILD)/ci/results.txt); \
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
