@@ -410,7 +410,8 @@ its runs are described in the verification notes.
      - Release 1.5's locked power goal and IR drop are taken from stage 2's enable to the end of the run. Release 1.4
        was split over both spans before the release 1.5 patch was written (340.1 mW in the window against 310.2 mW
        over the run), and each gate's figure is the window's.
-     - run 025 (split), ``cfr_r15`` sign-off's power and IR over the window (runs 029 and 031)
+     - run 025 (split), ``cfr_r15`` sign-off's power and IR over the window (runs 029 and 031); release 1.5 over
+       the whole run takes 289.5 mW against 326.0 mW over the window (run 033), the gap that the finding foresaw
    * - DR-29
      - medium
      - With no clock cell in the south row's middle channel or the band under stage 2's lane-0 table, the registers
@@ -452,5 +453,6 @@ its runs are described in the verification notes.
      - The README, release notes and specification gave releases 1.2 to 1.4's power as a whole-run figure without
        saying that both stages run only in the last 2,134 of the workload's 15,000 cycles.
      - Each of those figures now says it is taken over the whole run, and release 1.4's figure over the stretch in
-       which both stages run (340.1 mW) stands beside it.
+       which both stages run (340.1 mW) stands beside it. Release 1.5 is given over both spans (326.0 mW over the
+       window, 289.5 mW over the whole run, run 033).
      - README, release notes, specification (Release 1.2, 1.3, 1.4 and 1.5)

@@ -158,7 +158,8 @@ second spare pass):
 What the chip must redo: the clock balance to the new insertion, the timing of its paths to and from the block on
 the new views, the scan chain order from the new chain file, and its power figure. The block draws 326.0 mW over
 the workload's stretch in which both stages run (run 031), against release 1.4's 340.1 mW over the same stretch;
-its static drop there is 0.44% on VPWR.
+its static drop there is 0.44% on VPWR. Over the whole workload run it draws 289.5 mW against release 1.4's 310.2 mW
+(run 033).
 
 Release 1.4
 -----------

@@ -43,7 +43,7 @@ What changed:
      - 321.5 mW (44.9 mW)
    * - power over the whole workload run, tt
      - 310.2 mW
-     - not measured
+     - 289.5 mW (run 033, not the locked measure)
      - not measured
    * - setup slack, func, ss
      - +0.427 ns
@@ -74,7 +74,9 @@ Open after release 1.5, each listed with its figure:
 
 - Power over the window is 326.0 mW against 300 mW (``signoff/pending``). The port gates took 16 mW out; the
   registers' clock pins and the data path load in every cycle of full operation, the setting copies (4.65 mW in
-  the window) have no enable in the RTL, and 68 mW of SRAM power is fixed.
+  the window) have no enable in the RTL, and 68 mW of SRAM power is fixed. Over the whole run, as releases 1.2 to
+  1.4 were judged, release 1.5 takes 289.5 mW against release 1.4's 310.2 mW (run 033): the port gates save 21.9 mW
+  there, since stage 2's tables idle for 86% of the run, which is why the locked goal takes the window (DR-28).
 - The clock misses (``r15-clock`` in ``signoff/own_pending``): 0.475 ns of register skew against 0.35, eight gated
   branches 0.100 to 0.262 ns off at the slow corner and one at the fast, 0.497 ns at the slowest tree pin, 16 levels
   against 12, 5.28 ns of insertion against 3.8, 0.544 ns of derated offset (0.092 x 5.28 = 0.49 ns), and 49.3 mW of

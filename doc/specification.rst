@@ -1209,7 +1209,10 @@ Where each milliwatt comes from, over the window:
 That leaves release 1.5 about 26 mW over the goal on the window. It takes 326.0 mW there (run 031: registers 116.8,
 combinational 59.8, clock network 49.3, macros 100.2 mW; the first spare pass took 321.5 mW, run 029). The
 registers' clock pins and the data path load on every cycle of full operation, so the goal is listed with its
-figure.
+figure. Over the whole run, the span on which releases 1.2 to 1.4 were judged, release 1.5 takes 289.5 mW against
+release 1.4's 310.2 mW (``make r15-power-whole``, run 033: registers 102.8, combinational 49.0, clock network 43.0,
+macros 94.7 mW); the port gates save 21.9 mW there against 16.3 mW in the window, because stage 2's tables idle for
+most of the run. That figure is not the goal's measure.
 
 Clock gates
 ~~~~~~~~~~~

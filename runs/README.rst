@@ -379,3 +379,14 @@ that decided something stands beside this table.
      - 107,166
      - 1.28
      - :doc:`032-clean-checkout-r15`
+   * - 033
+     - 72b6f13
+     - CI of e4128ed on a full disk (failed) and from a clean clone (passed); release 1.5's power over the whole run
+     - +0.441 (sign-off, release 1.5)
+     - 0.0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`033-disk-and-whole-run-power`
