@@ -174,34 +174,34 @@ signoff: $(SIGNOFF_LAYOUT) synth-ihp checks handoff
 
 # CI
 # Every step runs, also after a failure, and its log stays in build/ci. The last line counts them. The steps run in
-# lanes. The first synthesizes, writes the patched source copies and their bench cases, and lays out release 1.0's,
-# 1.2's, 1.3's and 1.5's designs side by side, each on its own share of the cores; the lane check and sign-off's own
-# checks of release 1.0, which need only the sources, run beside it. The other lanes then run side by side, each a
-# release's steps in their own order. No two lanes may build the same file: scripts/ci_lanes.py fails where, from an
-# empty build folder, the commands that two lanes' steps would run (make -n), less those of the first lane, share one.
-CI_FIRST = check-tools synth synth-ihp eco1-synth ci-sources ci-layouts
+# lanes. The first synthesizes, then lays out release 1.0's, 1.2's, 1.3's and 1.5's designs side by side, each on its
+# own share of the cores, while the patched source copies and their bench cases are written; the lane check and
+# sign-off's own checks of release 1.0, which need only the sources, run beside it. The other lanes, each a release's
+# steps in their own order, then run at most CI_LANE_JOBS at a time, the longest first, so that the cores are kept
+# busy but not oversubscribed. No two lanes may build the same file: scripts/ci_lanes.py fails where, from an empty
+# build folder, the commands that two lanes' steps would run (make -n), less those of the first lane, share one.
+CI_FIRST = check-tools synth synth-ihp eco1-synth ci-layouts
 CI_BESIDE_FIRST = ci-lanes signoff-ci
-CI_LANE_r10 = $(CI_LAYOUT) early equiv checks handoff
-CI_LANE_r11 = eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan
-CI_LANE_r12 = r12-signoff-ci r12-early r12-equiv r12-check-floorplan
-CI_LANE_r13 = r13-signoff-ci r13-early r13-equiv r13-check-floorplan
-CI_LANE_r14 = r14-signoff-ci r14-mutants
-CI_LANE_r14_layout = r14-route r14-early r14-final r14-equiv r14-check-floorplan
 CI_LANE_r15 = r15-signoff-ci r15-gate-proofs r15-enable-proofs r15-mutants
+CI_LANE_r10 = $(CI_LAYOUT) early equiv checks handoff
+CI_LANE_r14_layout = r14-route r14-early r14-final r14-equiv r14-check-floorplan
+CI_LANE_r11 = eco1-signoff-ci eco1-layout eco1-equiv eco1-check-floorplan
+CI_LANE_r13 = r13-signoff-ci r13-early r13-equiv r13-check-floorplan
+CI_LANE_r12 = r12-signoff-ci r12-early r12-equiv r12-check-floorplan
 CI_LANE_r15_layout = r15-early r15-equiv r15-check-floorplan
-CI_LANES = r10 r11 r12 r13 r14 r14_layout r15 r15_layout
+CI_LANE_r14 = r14-signoff-ci r14-mutants
+CI_LANES = r15 r10 r14_layout r11 r13 r12 r15_layout r14
+CI_LANE_JOBS = 5
 CI_STEPS = $(CI_FIRST) $(CI_BESIDE_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LAYOUT_THREADS = 4
 
-.PHONY: ci-lanes ci-sources ci-layouts
+.PHONY: ci-lanes ci-layouts
 ci-lanes: scripts/ci_lanes.py
 	$(PYTHON) scripts/ci_lanes.py --jobs 4
 
-ci-sources: eco1-sources eco1-cases r14-sources r14-cases r15-sources r15-cases
-
 ci-layouts:
-	$(MAKE) --no-print-directory -j4 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
-	    $(R13_DIR)/final.odb $(R15_DIR)/final.odb
+	$(MAKE) --no-print-directory -j7 PNR_THREADS=$(CI_LAYOUT_THREADS) $(BUILD_DIR)/final.odb $(R12_DIR)/final.odb \
+	    $(R13_DIR)/final.odb $(R15_DIR)/final.odb eco1-sources eco1-cases r14-sources r14-cases r15-sources r15-cases
 
 # ci_lane STEPS: runs the steps in order, each into its own log, and adds a line a step to the results.
 define ci_lane
@@ -213,14 +213,18 @@ for step in $(1); do \
 done
 endef
 
+.PHONY: ci-lane-%
+ci-lane-%:
+	@$(call ci_lane,$(CI_LANE_$*))
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@: > $(BUILD)/ci/results.txt
 	@ci_started=$$(date +%s); \
 	    { $(call ci_lane,$(CI_BESIDE_FIRST)) } & \
 	    { $(call ci_lane,$(CI_FIRST)) }; \
-	    $(foreach lane,$(CI_LANES),{ $(call ci_lane,$(CI_LANE_$(lane))) } & ) \
 	    wait; \
+	    printf '%s\n' $(CI_LANES) | xargs -P $(CI_LANE_JOBS) -I LANE $(MAKE) --no-print-directory ci-lane-LANE; \
 	    echo "steps took $$(( $$(date +%s) - ci_started )) s"
 	@test "$$(wc -l < $(BUILD)/ci/results.txt)" -eq $(words $(CI_STEPS)) || \
 	    { echo "FAIL ci: $(words $(CI_STEPS)) steps, $$(wc -l < $(BUILD)/ci/results.txt) results"; exit 1; }
