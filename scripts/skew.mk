@@ -51,3 +51,29 @@ R15_SKEW_DIR ?= $(BUILD)/cfr_r15/skew
 r15-skew-paths: PNR_THREADS = 4
 r15-skew-paths: scripts/skew_paths.tcl scripts/skew_table.py
 	$(call skew_paths,$(R15_ENV),$(R15_DIR),flow/cfr_r15/settings.tcl,$(R15_SKEW_DIR))
+
+# RELEASE 1.5 CLOCK TRIALS
+# Each trial runs its own clock tree stage (flow/cfr_r15/trial_NAME.tcl) on a copy of release 1.5's placed database,
+# then release 1.5's route stage, and is walked like the release at both stages. The release's folder is only read.
+R15_TRIAL_DIR = $(BUILD)/cfr_r15/trials
+R15_TRIALS = spare_leaves split_slow
+
+.PHONY: r15-trials $(addprefix r15-trial-,$(R15_TRIALS))
+r15-trials: $(addprefix r15-trial-,$(R15_TRIALS))
+
+$(addprefix r15-trial-,$(R15_TRIALS)): r15-trial-%: flow/cfr_r15/trial_%.tcl scripts/skew_paths.tcl scripts/skew_table.py
+	test -f $(R15_DIR)/place.odb || { echo "trial: $(R15_DIR)/place.odb is missing" >&2; exit 1; }
+	rm -rf $(R15_TRIAL_DIR)/$* && mkdir -p $(R15_TRIAL_DIR)/$*/reports $(R15_TRIAL_DIR)/$*/skew
+	cp $(R15_DIR)/place.odb $(R15_DIR)/*.txt $(R15_TRIAL_DIR)/$*/
+	$(R15_ENV) BUILD_DIR='$(R15_TRIAL_DIR)/$*' $(PNR) flow/cfr_r15/trial_$*.tcl > $(R15_TRIAL_DIR)/$*/cts.log 2>&1 || \
+	    { tail -30 $(R15_TRIAL_DIR)/$*/cts.log; exit 1; }
+	grep -h '^cts:\|^trial:' $(R15_TRIAL_DIR)/$*/cts.log
+	$(R15_ENV) BUILD_DIR='$(R15_TRIAL_DIR)/$*' $(PNR) flow/cfr_r15/route.tcl > $(R15_TRIAL_DIR)/$*/route.log 2>&1 || \
+	    { tail -30 $(R15_TRIAL_DIR)/$*/route.log; exit 1; }
+	grep -h '^route:' $(R15_TRIAL_DIR)/$*/route.log
+	$(call skew_read,$(R15_ENV),$(R15_TRIAL_DIR)/$*,flow/cfr_r15/settings.tcl,$(R15_TRIAL_DIR)/$*/skew,cts,)
+	$(call skew_read,$(R15_ENV),$(R15_TRIAL_DIR)/$*,flow/cfr_r15/settings.tcl,$(R15_TRIAL_DIR)/$*/skew,route,$(R15_TRIAL_DIR)/$*/route_slow.spef)
+	$(PYTHON) scripts/skew_table.py --folder $(R15_TRIAL_DIR)/$*/skew --stages cts route \
+	    --spef cts=$(R15_TRIAL_DIR)/$*/skew/cts_estimate.spef --spef route=$(R15_TRIAL_DIR)/$*/route_slow.spef \
+	    --regions $(SKEW_LATE_REGIONS) --latest $(SKEW_LATEST) $(addprefix --box ,$(SKEW_BOXES)) \
+	    $(addprefix --pin ,$(SKEW_PINS))
