@@ -84,7 +84,10 @@ Open after release 1.5, each listed with its figure:
   levels, 0.421 ns of skew and 44.9 mW; on run 027's other placements 16 levels and 0.370 to 0.471 ns. The tree
   builder's result moves with the placement more than the trials' settings moved it, so the clock targets need a
   structural change that was not found: two tried on the second pass (spare flops hung on the tree after it was
-  built, slow upper nets split in two) made it worse and were dropped (run 030).
+  built, slow upper nets split in two) made it worse and were dropped (run 030). Run 035 ran both again to the
+  route stage with the per-sink tables: the spare flops, kept to ungated leaves, took 0.585 ns of skew at the tree
+  stage against 0.381 ns, since only 567 ungated leaves were left to take them (up to 284 um away), and the split
+  took 1.108 ns.
 - The second spare pass costs 0.18 ns of setup slack, 4.5 mW and a starting utilization of 0.5753 against the
   floorplan's 0.56 +- 0.015 (listed under ``r15-floorplan``). Its spare check lists five centre cells 2.4 um beyond
   the 112 um reach, 157 cells of the register file's cone beyond its critical groups (143 of them repair and antenna

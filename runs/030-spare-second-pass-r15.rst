@@ -154,6 +154,7 @@ The second pass is kept as it is. It meets the plan's spare reach at the goal ev
 the register file's later buffers and the sum logic (listed), and it keeps the +0.30 ns setup goal; its clock
 figures lie in the range of run 027's trials and stay listed.
 
-Not checked: run 020's per-sink tables were not written for these layouts; the clock figures of the two dropped
+Not checked: run 020's per-sink tables were not written for these layouts (run 035 later ran both trials again to
+the route stage with them); the clock figures of the two dropped
 trials are the slow corner's in the functional mode alone; the power of the second pass is sign-off's in the next
 run, not measured here.

@@ -390,3 +390,25 @@ that decided something stands beside this table.
      - 107,166
      - 1.28
      - :doc:`033-disk-and-whole-run-power`
+   * - 034
+     - a30dc55
+     - CI in lanes from clean clones: 41 passed in 1,133 s (411ed92), 40 passed in 1,122 s (a30dc55)
+     - +0.441 (sign-off, release 1.5)
+     - 0.0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`034-ci-lanes`
+   * - 035
+     - eeb959b
+     - release 1.5 clock trials again to the route stage with per-sink tables (both dropped)
+     - +0.327, +0.063 (route stage)
+     - 0.0
+     - +0.098, +0.101 (route stage, ff)
+     - 0
+     - 0
+     -
+     -
+     - :doc:`035-clock-trials-per-sink`
