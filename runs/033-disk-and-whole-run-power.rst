@@ -18,8 +18,8 @@ stages stopped on writing their databases, and every later step failed on the mi
 The disk held 13 GB free. Cached build folders of earlier clean-checkout runs and of a second working copy (106 GB
 under the cache folder) had filled it; a clean CI run writes 26 GB into its build folder (measured below). Those
 folders were deleted and the cache kept one full build of releases 1.0 to 1.5 (that of run 032), which left 72 GB
-free. Nothing in the project changed for this. ``.ci/run`` now prints the free space before its first step (next
-commit), so that a full disk is seen at once.
+free. Nothing in the project changed for this. ``.ci/run`` now prints the free space before its first step (since
+commit 411ed92), so that a full disk is seen at once.
 
 A clean clone of e4128ed then ran ``bash .ci/run`` with ``CI=true`` and an empty ``HOME``: 39 passed, 0 failed, in
 2,973 s (49 min 33 s), exit 0, with a build folder of 26 GB at the end. For its first ten minutes sign-off's power
