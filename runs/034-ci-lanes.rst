@@ -56,6 +56,11 @@ Each from a clean clone with ``CI=true``, an empty ``HOME`` and nothing else run
      - 40 passed, 0 failed
      - 1,122 s (18 min 42 s)
      - 36.3
+   * - c9ccf5c
+     - as a30dc55 (later commits add documents, trial targets and the whole-run power target)
+     - 40 passed, 0 failed
+     - 1,125 s (18 min 45 s)
+     - not sampled
 
 Both are under the 30 minutes, against 35 min 10 s in one line (run 029) and 49 min 33 s for the clean clone of
 e4128ed that ran beside other work (run 033). At most five lanes did not lower the peak load: the sign-off checks,
