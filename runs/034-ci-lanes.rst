@@ -61,11 +61,18 @@ Each from a clean clone with ``CI=true``, an empty ``HOME`` and nothing else run
      - 40 passed, 0 failed
      - 1,125 s (18 min 45 s)
      - not sampled
+   * - fb2102a, trial
+     - as committed, but at most three lanes at a time (the clone's ``CI_LANE_JOBS`` set to 3, not committed)
+     - 40 passed, 0 failed
+     - 1,440 s (24 min 0 s)
+     - 30.4
 
-Both are under the 30 minutes, against 35 min 10 s in one line (run 029) and 49 min 33 s for the clean clone of
+The first two are under the 30 minutes, against 35 min 10 s in one line (run 029) and 49 min 33 s for the clean clone of
 e4128ed that ran beside other work (run 033). At most five lanes did not lower the peak load: the sign-off checks,
 equivalence checks and mutant runs start threads of their own, so the load stays over the core count while the
-lanes run, and the steps take longer there than alone (``r15-mutants`` 410 s against 342 s in run 033). The longest
+lanes run, and the steps take longer there than alone (``r15-mutants`` 410 s against 342 s in run 033). Three
+lanes at a time still peaked at 30.4 and took 5 minutes longer, so the peaks come with single steps' own threads and
+five lanes stay. The longest
 path is the first lane and then release 1.5's proofs and mutants (530 s); release 1.4's short lane ran last. Memory
 peaked at 19.7 GB of 47 GB, and the build folder grows to 26 GB as before.
 
