@@ -15,8 +15,8 @@ if {![info exists ::env(CFR_SCAN_FREE)]} {
     # scan_en is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Layout only: scan_en is static in both sign-off modes, and shift times its paths at 40 ns, so its setup paths
-    # at the functional period would only draw buffers.
+    # Layout only: scan_en changes only in a scan test, and the shift mode times its paths at 40 ns, so its setup
+    # paths at the functional period would only draw buffers.
     set_false_path -setup -from [get_ports scan_en]
 }
 

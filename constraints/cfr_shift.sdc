@@ -7,10 +7,8 @@ set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODE
-# test_mode is high through scan shift, so the reset synchronizers are bypassed
+# test_mode is high through a whole scan test, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high through scan shift, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # KIT, DERATES AND PORT LOADS
 source [file join [file dirname [info script]] cfr_common.sdc]
@@ -40,15 +38,28 @@ set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
 set_output_delay {*}$reg_edge -max $shift_budget $register_outputs
 set_output_delay {*}$reg_edge -min 0.0 $register_outputs
 
+# scan_en falls before each capture edge and rises again for the unload, so it is timed against the registers and
+# clock gates of both clocks. The functional paths that the capture edge takes are timed at the shift period with it.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max $shift_budget $test_controls
 set_input_delay {*}$core_edge -min 0.0 $test_controls
 set_input_delay {*}$reg_edge -max $shift_budget -add_delay $test_controls
 set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
+# Each budget counts from its own clock's mean arrival, where the chip aligns both clocks in shift, so the two delays
+# are one change of scan_en, and each register is timed against the delay of its own clock above. Against the other
+# clock's delay the timer would compare that clock's mean latency with this clock's tree, which no tester edge has,
+# so those paths keep only the shift period as their bound.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk] \
+    $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk] \
+    $shift_period
+# Hold of these paths is checked against the register's own clock above.
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # CROSSINGS
-# Chains never mix the clocks, so a path between them is a functional crossing that shift does not use. It keeps the
-# functional bound of one period of the capturing clock.
+# Chains never mix the clocks, so a path between them is a functional crossing, synchronized as in the functional
+# mode. It keeps the functional bound of one period of the capturing clock.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 9.3006
 # Hold has no meaning on a synchronized crossing, and the bound above stays.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
