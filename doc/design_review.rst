@@ -37,7 +37,9 @@ its runs are described in the verification notes.
      - Isolated peak (17321, 10000), threshold 16000, gain 1: the ideal result rounds to (13857, 8000), whose
        magnitude is above the threshold, so about half of all cancelled peaks count as regrowth and stage 2
        reallocates them.
-     - The error aims at T' = T - 3. The table under-estimates ``1/|x|``, which only deepens the cancellation.
+     - The error aims at T' = T - 3, or 0 below T = 3. The table under-estimates ``1/|x|``, which only deepens the
+       cancellation. An isolated peak then leaves at or below T for T >= 2; for T of 0 or 1 each component can keep
+       one LSB.
      - run ``isolated``: regrowth counters and stage 2 allocations read zero
    * - DR-3
      - medium

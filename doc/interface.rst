@@ -131,9 +131,11 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``:
 
 1. The requester drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. It holds all four until
-   it sees ``reg_ack`` high.
+   it sees ``reg_ack`` high. During a reset of either domain it may lower ``reg_req``, and the access is then
+   performed or dropped whole as under Resets.
 2. The block performs the access in the ``core_clk`` domain and raises ``reg_ack``. ``reg_rdata`` changes only at
-   the edge at which ``reg_ack`` rises and holds until the next acknowledge: the data for a read, zero for a write.
+   the edge at which ``reg_ack`` rises and holds until the next acknowledge, or until a reset of either domain clears
+   it to zero: the data for a read, zero for a write.
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The requester starts the next access only after it has seen ``reg_ack`` low.
 
@@ -197,11 +199,11 @@ domain, and both are bypassed in the ``shift`` mode (``test_mode`` high).
    * - core_rst_n
      - the whole core_clk domain: registers to their reset values, counters, sticky bits, allocators, generators, the
        valid and phase bits of every pipeline, the phase checkers, the capture pipe's valid and frame bits; and
-       asynchronously the register port's reg_clk side, so that reg_ack falls at once
+       asynchronously the register port's reg_clk side, so that reg_ack and reg_rdata fall at once
      - the contents of the delay lines and pulse tables, the data bits of the pipelines
    * - reg_rst_n
-     - asynchronously the register port's reg_clk side (reg_ack falls at once); after two core_clk edges, the
-       core_clk side of the handshake, synchronously
+     - asynchronously the register port's reg_clk side (reg_ack and reg_rdata fall at once); after two core_clk
+       edges, the core_clk side of the handshake, synchronously
      - every register, counter and table, and all of the data path
 
 The core domain leaves reset at the second ``core_clk`` rising edge after ``core_rst_n`` rises, and the first sample
@@ -210,12 +212,14 @@ leaves reset at the second ``reg_clk`` rising edge after both ``reg_rst_n`` and 
 accept an access at the third.
 
 No port accepts a transfer while the logic behind it is in reset: samples and the capture bus are ignored and their
-outputs are low, and ``reg_ack`` is low and no access is accepted. ``reg_ack`` is never high while either side of the
+outputs are low, except ``cap_out_data``, which is not reset and has meaning only while ``cap_out_valid`` is high.
+``reg_ack`` is low and no access is accepted. ``reg_ack`` is never high while either side of the
 handshake is in reset.
 
-A ``reg_rst_n`` alone clears the handshake in ``core_clk`` synchronously, two edges after it falls. An access that is
-due at an earlier edge is performed whole, and any later one is dropped whole, so a register or table word always
-holds either its old or its new value (design review, second review case 1). The holding registers are not reset.
+A ``reg_rst_n`` alone clears the handshake in ``core_clk`` synchronously, two edges after it falls. A register
+access due at an earlier edge, or a pulse-table access already performed, takes effect whole. A pulse-table access
+still waiting for idle is dropped whole, as is any later access. A register or table word therefore always holds
+either its old or its new value (design review, second review case 1). The holding registers are not reset.
 
 Minimum reset length: each reset must stay low for at least 40 ns (two ``reg_clk`` periods, more than four
 ``core_clk`` periods). That covers the two-flop synchronizer of ``reg_rst_n`` in ``core_clk`` and the handshake flags

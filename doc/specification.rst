@@ -187,11 +187,13 @@ For a peak x (the stage input sample) with squared magnitude m, the error is
    eI  = sat16((xI * k + 2**15) >> 16)   and eQ alike
 
 so that ``x - e`` has the magnitude T' when G is 1.0, apart from the table's error, which always makes the error
-larger. T' keeps a margin of three LSB below T. The pulse's main tap is 0x7FFF rather than 1.0, and the generator
-output and the subtraction each round, which together can raise the magnitude of the result by up to 2.12 LSB (one
-LSB of rounding in each component once both error components exceed 16384). The model showed two LSB to be enough
-for every peak up to three times its threshold, and three for every input, so an isolated cancelled peak leaves at or
-below T (design review DR-2). ``sat16`` limits to -32768..32767.
+larger. From T = 3 on, T' keeps a margin of three LSB below T, and below that T' is 0. The pulse's main tap is 0x7FFF
+rather than 1.0, and the generator output and the subtraction each round, which together can raise the magnitude of
+the result by up to 2.12 LSB (one LSB of rounding in each component once both error components exceed 16384). The
+model showed two LSB to be enough for every peak up to three times its threshold, and three for every input, so an
+isolated cancelled peak leaves at or below T (design review DR-2). This holds for every T from 2 on, because with T' =
+0 each component keeps at most one LSB (m <= 2). For T of 0 or 1 that LSB, of either sign, stays above T and the
+regrowth check counts it. ``sat16`` limits to -32768..32767.
 
 Pulse generators
 ~~~~~~~~~~~~~~~~
