@@ -114,6 +114,7 @@ include scripts/clock.mk
 include scripts/trunk.mk
 include scripts/skew.mk
 include scripts/power_window.mk
+include scripts/scan_paths.mk
 endif
 endif
 $(eval $(call equivalence_rules,cfr_eco1))
