@@ -391,8 +391,9 @@ When requests meet
 Test ports
 ----------
 
-``test_mode`` and ``scan_en`` are low in functional operation. In the ``shift`` mode both are high, both clocks run at
-25 MHz, the reset synchronizers are bypassed, the clock gates are open and the nine scan chains shift from
-``scan_in`` to ``scan_out``. Both resets must be held high through the shift, since with the synchronizers bypassed
-either would clear its flip-flops at once. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``reg_clk``. ``scan_out`` is low while
-``test_mode`` is low.
+``test_mode`` and ``scan_en`` are low in functional operation. A scan test holds ``test_mode`` high, runs both clocks
+at 25 MHz and bypasses the reset synchronizers. While ``scan_en`` is high the clock gates are open and the nine scan
+chains shift from ``scan_in`` to ``scan_out``. An edge with ``scan_en`` low captures the functional paths. ``scan_en``
+changes only within the window that the integration notes give (Scan). Both resets must be held high through the
+test, since with the synchronizers bypassed either would clear its flip-flops at once. Chains 0 to 7 shift on
+``core_clk`` and chain 8 on ``reg_clk``. ``scan_out`` is low while ``test_mode`` is low.

@@ -315,9 +315,12 @@ Clocks and modes
      - 20 ns (50 MHz), asynchronous to core_clk
      - the register port's handshake side
 
-In the ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, the reset synchronizers are
-bypassed and every flip-flop is in one of nine scan chains. Chains 0 to 7 hold the ``core_clk`` flip-flops and chain
-8 the ``reg_clk`` ones. No chain mixes the clocks or ends on a synchronizer's first stage.
+A scan test holds ``test_mode`` high, which bypasses the reset synchronizers, and runs both clocks at 25 MHz.
+``scan_en`` is high while the chains shift and low at each capture edge. Every flip-flop is in one of nine scan
+chains. Chains 0 to 7 hold the ``core_clk`` flip-flops and chain 8 the ``reg_clk`` ones. No chain mixes the clocks
+or ends on a synchronizer's first stage. The ``shift`` mode of the constraints covers the whole scan test: it holds
+only ``test_mode``, times each change of ``scan_en`` against every scan enable and clock-gate test enable, and times
+the functional paths of a capture edge at the shift period.
 
 Clock gates (a kit cell behind a wrapper, with its test enable on ``scan_en``) stop the generators while their slots
 are free, the counters while nothing counts and the register file between writes.

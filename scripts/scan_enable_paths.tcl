@@ -93,12 +93,15 @@ foreach clock {core_clk reg_clk} {
             }
         }
         lassign $worst endpoint slack path
+        # Delay of the scan enable's own buffer tree on that path, from the port to the endpoint.
+        set points [get_property $path points]
+        set tree [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
         set other_worst [expr {[dict size $other] ? [format %.3f [tcl::mathfunc::min {*}[lmap entry [dict values $other] \
                                                     {lindex $entry 0}]]] : "-"}]
         puts $table [format "%s %s %d %.3f %s" $clock $check [dict size $own] $slack $endpoint]
-        puts [format "scan_enable_paths: %s %s %s: %d endpoints (%d clock gates), worst slack %.3f ns at %s;\
-                      %d against the other clock's delay, worst %s" $corner $clock $check [dict size $own] $gates \
-                  $slack $endpoint [dict size $other] $other_worst]
+        puts [format "scan_enable_paths: %s %s %s: %d endpoints (%d clock gates), worst slack %.3f ns at %s\
+                      (tree %.3f ns); %d against the other clock's delay, worst %s" $corner $clock $check \
+                  [dict size $own] $gates $slack $endpoint $tree [dict size $other] $other_worst]
         # The report gives the worst path of each path group into that endpoint, the other clock's delay included.
         with_output_to_variable report {
             report_checks -from $port -to [get_pins $endpoint] -path_delay $delay -format full_clock_expanded \
