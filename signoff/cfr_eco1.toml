@@ -81,6 +81,12 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in each domain; reg_rst_n also enters core_clk through a two-flop synchronizer as the handshake's synchronous clear"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "a scan test holds both resets high while test_mode bypasses their synchronizers, so neither changes while the shift clocks run (integration notes, Scan)"
+
 
 # ECO GOALS
 # Set from the plan of the ECO before its first run. The patch copies the fan-in cones of the four changed registers

@@ -77,6 +77,12 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in each domain; reg_rst_n also enters core_clk through a two-flop synchronizer as the handshake's synchronous clear"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "a scan test holds both resets high while test_mode bypasses their synchronizers, so neither changes while the shift clocks run (integration notes, Scan)"
+
 
 # DROP-IN
 # Release 1.5 replaces release 1.4 at the chip, so its ports, pins, pin order and outline stay release 1.4's.
