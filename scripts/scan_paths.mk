@@ -11,7 +11,7 @@ SCAN_PATHS_LIBS_fast = $(LAYOUT_LIBS_FAST)
 # scan_paths_read SDC, OUT_DIR, CORNER
 define scan_paths_read
 	$(R15_ENV) LAYOUT_LIBS='$(SCAN_PATHS_LIBS_$(3))' SDC='$(1)' SCAN_PATHS_SETTINGS=flow/cfr_r15/settings.tcl \
-	    SCAN_PATHS_DB=$(R15_DIR)/final.odb SCAN_PATHS_SPEF=$(R15_SCAN_PATHS_RUN)/parasitics/$(3).spef \
+	    SCAN_PATHS_DB=$(R15_DIR)/final.odb SCAN_PATHS_SPEF=$(R15_SCAN_PATHS_RUN)/parasitics/$(HANDOFF_PVT_$(3)).spef \
 	    SCAN_PATHS_CORNER=$(3) SCAN_PATHS_OUT=$(2) $(PNR) scripts/scan_enable_paths.tcl > $(2)/$(3).log 2>&1 \
 	    || { tail -20 $(2)/$(3).log; exit 1; }
 	grep -h '^scan_enable_paths:' $(2)/$(3).log
