@@ -554,15 +554,17 @@ corner. Hold slack is given at the fast corner, where it is least.
   input delay of zero. Hold is met this way at every port and corner. The least hold slack is 0.117 ns, on
   ``cap_in_data`` at the fast corner.
 - ``scan_out`` and ``scan_en`` have no arcs in the functional mode, since ``test_mode`` and ``scan_en`` are held low
-  there. In the shift mode every port has 10 ns each way at 25 MHz, and the least setup slack is 24.4 ns
-  (``scan_out[7:0]``, slow corner).
+  there. In the shift mode every port has 10 ns each way at 25 MHz. ``scan_en`` has setup and hold arcs against
+  both clocks there (Scan below) and the least setup slack of the mode's ports, 10.25 ns at the slow corner; the
+  next is ``scan_out[7:0]`` with 24.4 ns. These two figures are from the views of this layout built again in run
+  036.
 - Every input is expected to be driven by a cell like ``sky130_fd_sc_hd__buf_4``, and every output sees 20 fF.
 
 Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous and are released through a two-flop synchronizer in each domain.
-Each must stay low for at least 40 ns (Calcite-CFR interface, Resets), and both are held high through scan shift.
+Each must stay low for at least 40 ns (Calcite-CFR interface, Resets), and both are held high through a scan test.
 The constraints bound their paths to one ``core_clk`` period (9.3006 ns) by set_max_delay, which leaves 5.102 ns of
 slack on ``reg_rst_n`` and 5.770 ns on ``core_rst_n`` at the slow corner. The views carry these paths as setup arcs
 against both clocks, which the check does not compare. The chip should time both resets as asynchronous inputs,
@@ -602,8 +604,45 @@ grid may take at most 2.54% on VPWR and 2.61% on VGND up to these points.
 Scan
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz and both resets are held high.
-``scan_out`` is low while ``test_mode`` is low. The order of the flops is in ``cfr_scan_chains.txt``.
+A scan test holds ``test_mode`` and both resets high and runs both clocks at 25 MHz, in phase at the block's
+registers (each clock delivered early by its mean register latency, as under Clocks and port timing). ``scan_en`` is
+high while the chains shift and low at each capture edge. ``scan_out`` is low while ``test_mode`` is low. The order
+of the flops is in ``cfr_scan_chains.txt``.
+
+The tester must change ``scan_en`` only between 0 and 10 ns after a rising edge of the shift clocks, counted like
+every port budget from the mean register latency. It is then stable from 30 ns before each rising edge until that
+edge. ``cfr_shift.sdc`` times this window at ``scan_en``'s every endpoint, the scan enable of each flip-flop and the
+test enable of each clock gate in both clock domains, and the capture edge's functional paths at the shift period.
+The shift views carry it as setup and hold arcs of ``scan_en`` against both clocks. ``scan_en`` reaches its
+endpoints through a buffer tree that the layout's repair builds (14.66 ns from the pin to the farthest scan enable
+at the slow corner in release 1.5, run 036), so the window's margin lies mostly in setup.
+
+.. list-table:: Margin of ``scan_en`` on the window, ns (views of run 036, ``make handoff-report`` and the
+   ``make <release>-handoff-report`` of each release)
+   :header-rows: 1
+
+   * - release
+     - setup slack, ss
+     - hold slack, ff
+   * - 1.0
+     - 10.250
+     - 0.217
+   * - 1.1
+     - 10.404
+     - 0.217
+   * - 1.2
+     - 10.126
+     - 0.473
+   * - 1.3, 1.4
+     - 8.611
+     - 0.297
+   * - 1.5
+     - 12.065
+     - 0.197
+
+The setup figure includes the paths that the constraints time against the other clock's budget, which keep the
+shift period as their bound. A ``scan_en`` change may therefore come this much later than 10 ns, or this much
+earlier than the edge, and still be captured as intended.
 
 .. list-table:: Scan chains (layout of run 010, ``make handoff-report``)
    :header-rows: 1

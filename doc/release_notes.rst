@@ -1,6 +1,13 @@
 Release notes
 =============
 
+The shift constraints of every release time ``scan_en`` from commit 0345d5e on, setup and hold at the slow and fast
+corners against every scan enable and clock-gate test enable, with the capture edge's functional paths at the shift
+period. Before, they held ``scan_en`` high, so no path from it was timed in either mode. No layout changed: the six
+layouts built again from that commit are byte for byte those of their releases, and each met the new timing on
+them (run 036). The chip takes the new ``cfr_shift.sdc`` and shift timing views of its release, and the window in
+which the tester changes ``scan_en`` (integration notes, Scan).
+
 Release 1.5
 -----------
 
