@@ -412,3 +412,15 @@ that decided something stands beside this table.
      -
      -
      - :doc:`035-clock-trials-per-sink`
+   * - 036
+     - 9b99eb0
+     - shift constraints time ``scan_en``: release 1.5's whole sign-off with --record, the constraint checks of
+       releases 1.0 to 1.4 with --record; layouts byte for byte
+     - +0.441 (sign-off, release 1.5)
+     - 0.0
+     - +0.113 (sign-off, release 1.5); ``scan_en`` +0.207 (shift, ff)
+     - 0
+     - 0
+     - 107,166
+     - 1.28
+     - :doc:`036-scan-enable-timing`
