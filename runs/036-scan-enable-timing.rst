@@ -205,6 +205,14 @@ power (325.99 mW). The clock check, which holds the registers on port paths near
 ``scan_en`` now a port path to every register in the shift mode (port skew 0.353 ns over its registers). The scan
 enable report above reads this run's extraction.
 
+CI
+--
+
+A clean clone of c4e894c (the commits after it change documents and ``runs/`` only) ran ``bash .ci/run`` with
+``CI=true``, an empty ``HOME`` and nothing else running: 40 passed, 0 failed, in 1,985 s (33 min 5 s), against run
+034's 1,125 s on the earlier machine. This machine is slower on the same work: release 1.5's whole sign-off took 66
+minutes here against run 031's 36. No step was dropped.
+
 Not run
 -------
 
