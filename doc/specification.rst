@@ -192,8 +192,9 @@ rather than 1.0, and the generator output and the subtraction each round, which 
 the result by up to 2.12 LSB (one LSB of rounding in each component once both error components exceed 16384). The
 model showed two LSB to be enough for every peak up to three times its threshold, and three for every input, so an
 isolated cancelled peak leaves at or below T (design review DR-2). This holds for every T from 2 on, because with T' =
-0 each component keeps at most one LSB (m <= 2). For T of 0 or 1 that LSB, of either sign, stays above T and the
-regrowth check counts it. ``sat16`` limits to -32768..32767.
+0 each component keeps at most one LSB (m <= 2). For T of 0 or 1 each component can keep that LSB, of either sign,
+and the regrowth check counts every sample that it leaves above T: at T = 0 any sample with a kept LSB, at T = 1 only
+one that keeps an LSB in both components (m = 2). ``sat16`` limits to -32768..32767.
 
 Pulse generators
 ~~~~~~~~~~~~~~~~
